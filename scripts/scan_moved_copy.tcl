@@ -1,0 +1,19 @@
+# Scan check input with one register copy fed from another net
+
+read_db $::env(DB)
+
+# Feed the first register copy from the scan input of its original,
+# so that it copies no chained flop
+foreach copy [[ord::get_db_block] getInsts] {
+  if {[string match SDF* [[$copy getMaster] getName]] && [string match *_clone* [$copy getName]]} {
+    set original [[ord::get_db_block] findInst [regsub {_clone[0-9]+$} [$copy getName] {}]]
+    set data [$copy findITerm D]
+    $data disconnect
+    $data connect [[$original findITerm SI] getNet]
+    write_db $::env(BAD_DB)
+    puts "scan_moved_copy: [$copy getName]/D moved to the scan input of its original, in $::env(BAD_DB)"
+    exit
+  }
+}
+puts "scan_moved_copy: no register copy found"
+exit 1
