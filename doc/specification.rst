@@ -251,7 +251,8 @@ M7. The IR budget is 3% of 0.63 V at SS (18.9 mV), with 1.6 mW for each
 The clock enters on the west edge at mid-height and is buffered to the die
 centre before the tree builder takes over. SRAM clock pins hang on the
 register tree, not on a separate macro tree. Matcher registers with more than
-24 loads are cloned after placement by a scripted back-end stage, and the
-netlist keeps register names so that equivalence covers the copies. SLVT is
+24 loads are cloned next to their loads ahead of placement repair, and again by
+a scripted back-end stage once the clock gates are split. The netlist keeps
+register names so that equivalence covers the copies. SLVT is
 held under 28% of cells by the flow's Vt order and checked by a project
 script.

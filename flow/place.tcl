@@ -1,8 +1,14 @@
 # Pumori-SDE repair and detailed placement
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] clone_registers.tcl]
 read_stage 3_2_stitch
 set_dont_use $dont_use_cells
+
+# Clone the matcher registers above the load limit ahead of repair.
+# Repair would otherwise drive each of them through a long buffer chain,
+# which the cloning stage takes out again (run place-2 in runs/).
+clone_heavy_registers $matcher_max_loads $clone_rounds $clone_inverter
 
 # Buffer the ports
 buffer_ports -inputs -outputs
