@@ -30,18 +30,22 @@ module sde_prior (
   logic [21:0]        level4_sum;
   logic [21:0]        level4_carry;
 
-  // Only the carry out of the fraction bits is kept
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [10:0]        fraction;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   logic [11:0]        dm_s2_sum;
   logic [11:0]        dm_s2_carry;
-  logic               dm_s2_fraction_carry;
+  logic [9:0]         dm_s2_fraction_sum;
+  logic [9:0]         dm_s2_fraction_carry;
   logic signed [10:0] dm_s2_origin;
   logic signed [10:0] dm_s2_origin_next;
   logic signed [10:0] dm_s2_origin_high;
 
+  // Only the carry out of the fraction bits is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0]        fraction;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic               fraction_carry;
+  logic [11:0]        total_down;
+  logic [11:0]        total_up;
   logic [11:0]        total;
   logic [11:0]        start_sum;
   logic [11:0]        start_carry;
@@ -50,6 +54,8 @@ module sde_prior (
 
   // The top bit of the start sum only carries the sign beyond the start range
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0]        start_down;
+  logic [11:0]        start_up;
   logic [11:0]        start_total;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -83,14 +89,17 @@ module sde_prior (
   assign {level3_carry, level3_sum} = compress(level2_sum, level2_carry, level1_carry[1]);
   assign {level4_carry, level4_sum} = compress(level3_sum, level3_carry, term[6]);
 
-  // Resolve the fraction bits a stage early so that only the integer part is added below
-  assign fraction = {1'b0, level4_sum[9:0]} + {1'b0, level4_carry[9:0]};
-
   always_ff @(posedge clk) begin
     dm_s2_sum <= level4_sum[21:10];
     dm_s2_carry <= level4_carry[21:10];
-    dm_s2_fraction_carry <= fraction[10];
+    dm_s2_fraction_sum <= level4_sum[9:0];
+    dm_s2_fraction_carry <= level4_carry[9:0];
   end
+
+  // Resolve the fraction bits beside the integer adds.
+  // Their carry only selects between two integer sums, so that it is off the adders' path.
+  assign fraction = {1'b0, dm_s2_fraction_sum} + {1'b0, dm_s2_fraction_carry};
+  assign fraction_carry = fraction[10];
 
   // Register the window origins
   always_ff @(posedge clk) begin
@@ -100,7 +109,9 @@ module sde_prior (
   end
 
   // Round down and clamp
-  assign total = dm_s2_sum + dm_s2_carry + {11'd0, dm_s2_fraction_carry};
+  assign total_down = dm_s2_sum + dm_s2_carry;
+  assign total_up = dm_s2_sum + dm_s2_carry + 12'd1;
+  assign total = fraction_carry ? total_up : total_down;
   assign below = total[11];
   assign above = ~total[11] & (total[10:7] != 4'd0);
 
@@ -120,7 +131,9 @@ module sde_prior (
   assign start_carry = (({dm_s2_origin_next[10], dm_s2_origin_next} & ~dm_s2_sum)
                       | ({dm_s2_origin_next[10], dm_s2_origin_next} & ~dm_s2_carry)
                       | (~dm_s2_sum & ~dm_s2_carry)) << 1;
-  assign start_total = start_sum + start_carry + {11'd0, ~dm_s2_fraction_carry};
+  assign start_down = start_sum + start_carry;
+  assign start_up = start_sum + start_carry + 12'd1;
+  assign start_total = fraction_carry ? start_down : start_up;
 
   always_comb begin
     if (below)

@@ -50,10 +50,10 @@ module sde_support
     STATE_EMIT
   } state_t;
 
-  // Lane sum after two tree levels
+  // Lane sum after one tree level
   typedef struct packed {
-    logic [4:0]      negatives;
-    logic [3:0][9:0] sums;
+    logic [15:0]     negative;
+    logic [7:0][8:0] sums;
   } partial_t;
 
   state_t state;
@@ -782,27 +782,30 @@ module sde_support
     assign verify_disp[n] = verify_even[6:0];
   end
 
-  // Count the negative byte differences of a lane
-  function automatic logic [4:0] count_negatives(logic [15:0] negative);
-    logic [4:0] total;
+  // Add the pair sums and the negative bytes in one tree
+  function automatic logic [11:0] pair_total(partial_t partial);
+    logic [11:0] total;
     total = '0;
+    for (int g = 0; g < 8; g++) begin
+      total = total + 12'(partial.sums[g]);
+    end
     for (int b = 0; b < 16; b++) begin
-      total = total + 5'(negative[b]);
+      total = total + 12'(partial.negative[b]);
     end
     return total;
   endfunction
 
-  // Run the eight SAD lanes up to two tree levels
+  // Run the eight SAD lanes up to one tree level
   for (genvar n = 0; n < 2; n++) begin : g_lane_pair
     for (genvar h = 0; h < 2; h++) begin : g_lane_half
       logic [15:0][7:0] search_folded;
       logic [15:0]      search_negative;
-      logic [3:0][9:0]  search_group;
+      logic [7:0][8:0]  search_pair_sum;
       logic [15:0][7:0] verify_folded;
       logic [15:0]      verify_negative;
-      logic [3:0][9:0]  verify_group;
+      logic [7:0][8:0]  verify_pair_sum;
 
-      // Fold each difference to its ones' complement and count the negative ones, whose
+      // Fold each difference to its ones' complement and mark the negative ones, whose
       // missing 1 is added in the next stage.
       for (genvar b = 0; b < 16; b++) begin : g_byte
         logic [8:0] search_difference;
@@ -817,26 +820,22 @@ module sde_support
         assign verify_folded[b] = verify_difference[7:0] ^ {8{verify_difference[8]}};
       end
 
-      for (genvar g = 0; g < 4; g++) begin : g_group
-        assign search_group[g] = ({2'b00, search_folded[4*g]} + {2'b00, search_folded[4*g+1]})
-                               + ({2'b00, search_folded[4*g+2]} + {2'b00, search_folded[4*g+3]});
-        assign verify_group[g] = ({2'b00, verify_folded[4*g]} + {2'b00, verify_folded[4*g+1]})
-                               + ({2'b00, verify_folded[4*g+2]} + {2'b00, verify_folded[4*g+3]});
+      // Add the folded bytes in pairs.
+      // The rest of the tree is in the next stage, which has the slack for it.
+      for (genvar g = 0; g < 8; g++) begin : g_pair
+        assign search_pair_sum[g] = {1'b0, search_folded[2*g]} + {1'b0, search_folded[2*g+1]};
+        assign verify_pair_sum[g] = {1'b0, verify_folded[2*g]} + {1'b0, verify_folded[2*g+1]};
       end
 
       always_ff @(posedge clk) begin
-        sm_s2_search_sum[n][h] <= {count_negatives(search_negative), search_group};
-        sm_s2_verify_sum[n][h] <= {count_negatives(verify_negative), verify_group};
+        sm_s2_search_sum[n][h] <= {search_negative, search_pair_sum};
+        sm_s2_verify_sum[n][h] <= {verify_negative, verify_pair_sum};
       end
 
       // Finish the SAD tree
       always_ff @(posedge clk) begin
-        sm_s3_search_cost[n][h] <= ({2'b00, sm_s2_search_sum[n][h].sums[0]} + {2'b00, sm_s2_search_sum[n][h].sums[1]})
-                                 + ({2'b00, sm_s2_search_sum[n][h].sums[2]} + {2'b00, sm_s2_search_sum[n][h].sums[3]})
-                                 + 12'(sm_s2_search_sum[n][h].negatives);
-        sm_s3_verify_cost[n][h] <= ({2'b00, sm_s2_verify_sum[n][h].sums[0]} + {2'b00, sm_s2_verify_sum[n][h].sums[1]})
-                                 + ({2'b00, sm_s2_verify_sum[n][h].sums[2]} + {2'b00, sm_s2_verify_sum[n][h].sums[3]})
-                                 + 12'(sm_s2_verify_sum[n][h].negatives);
+        sm_s3_search_cost[n][h] <= pair_total(sm_s2_search_sum[n][h]);
+        sm_s3_verify_cost[n][h] <= pair_total(sm_s2_verify_sum[n][h]);
       end
     end
   end

@@ -10,15 +10,15 @@ set stage_classes {
   dm_s3  {1 "prior: carry-propagate add, rounding, clamp and window start"}
   dm_s4  {1 "support index: absolute disparity difference and clamp"}
   dm_s5  {0 "candidate select: register copies and ring read flags"}
-  dm_s6  {1 "lane distances: sixteen byte absolute differences per lane"}
-  dm_s7  {1 "lane cost: seventeen-input adder tree and the fed-back first argmin pass"}
+  dm_s6  {1 "lane distances: sixteen byte differences per lane behind the window rotation"}
+  dm_s7  {1 "lane cost: folded distances, negative count and penalty in one adder tree, and the fed-back first argmin pass"}
   dm_s8  {0 "register copies beside the first argmin pass"}
   dm_s9  {1 "argmin: cost compares in two levels of four and the limit test"}
   dm_s10 {0 "output packing into beats"}
   sm_s0  {0 "sweep issue and extension slot decode"}
   sm_s1  {0 "ring or extension word select"}
-  sm_s2  {1 "byte differences and the first two SAD tree levels"}
-  sm_s3  {1 "last SAD tree levels"}
+  sm_s2  {1 "byte differences, their ones' complement and the first SAD tree level"}
+  sm_s3  {1 "last SAD tree levels with the negative byte count"}
   sm_s4  {1 "running best and second cost compares"}
   sm_s5  {1 "ratio test sum and result column arithmetic"}
 }
