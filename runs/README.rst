@@ -108,3 +108,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - 117,807 placed
      - 17,893 cells, 56.2% utilization
+   * - place-3
+     - 58e87c5 placement stage, stitched database of place-2
+     - cloning ahead of repair, detailed placement, six lanes
+     - -35.0
+     - -2.12
+     - \-
+     - \-
+     - \-
+     - 116,732 placed
+     - 18,256 cells, 56.7% utilization
