@@ -594,6 +594,21 @@ module pumori_sde_tb;
       wait_drained();
       if (scoreboard.beats_dropped == 0) fail("no beat of the interrupted right frame was dropped");
       $display("%s  %0d beats dropped while the inputs waited for a frame start", stamp(), scoreboard.beats_dropped);
+
+      // Step the core reset across eight cycles of the dense candidate fetch
+      $display("%s  core reset swept across the dense candidate fetch", stamp());
+      left_source.gap_percent = 0;
+      right_source.gap_percent = 0;
+      for (int phase = 0; phase < 8; phase++) begin
+        keep_queued(2, 32, 16, seed + 500 + 10 * phase);
+        wait_mid_output(scoreboard.frames_checked);
+        queue_more(2, 32, 16, seed + 500 + 10 * phase);
+        repeat (phase) @(posedge clk);
+        core_reset(3, 1'b1, 1'b1);
+        wait_checked(scoreboard.frames_checked + 1);
+        $display("%s  fetch phase %0d: first frame after the reset passed", stamp(), phase);
+      end
+      wait_drained();
     endtask
 
     // APB reset in mid-traffic and during transfers
@@ -782,6 +797,11 @@ module pumori_sde_tb;
       $display("%s  largest height", stamp());
       apply_config(sized_config(32, 768));
       queue_scene(make_scene("slant", 32, 768, seed + 30));
+      wait_drained();
+
+      // Grid row 128 has no valid point, so its fill copies row 127 rather than staying invalid
+      $display("%s  largest height with a blank band at grid row 128", stamp());
+      queue_scene(make_scene("deep_blank", 32, 768, seed + 31));
       wait_drained();
     endtask
 

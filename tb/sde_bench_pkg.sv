@@ -293,6 +293,14 @@ package sde_bench_pkg;
           fill(0, 3.0, 0.12, 0.4);
         end
 
+        // Blank band over grid row 128 of a tall frame, the same recipe as the blank_rows bands
+        "deep_blank": begin
+          set_surface(1, TEXTURE_FLAT, 100, 0, 0);
+          fill(0, 4.0, 0.0, 0.0);
+          plane(1, 20.0, 0.0, 0.0, 0, 636, width - 1, 644);
+          plane(2, 100.0, 0.0, 0.0, 0, 636, 15, 644);
+        end
+
         // Random wall with boxes and a flat patch, one draw a statement so that every simulator agrees
         default: begin
           real slope_u = (random.range(0, 200) - 100) / 2000.0;
