@@ -195,13 +195,14 @@ synthesized cells and 19,152 um\ :sup:`2` of macros the core is
 ``(9,000 + 19,152) / 0.53`` = 53,100 um\ :sup:`2`, about 291 x 182 um. The
 outline is fixed at RTL freeze from the synthesized area of that netlist.
 
-The netlist of commit ``278182e`` (run ``ci-2``) has 15,705 um\ :sup:`2` of
-cells and 19,152 um\ :sup:`2` of macros, 34,857 um\ :sup:`2` in all. At 53%
-the core needs 65,767 um\ :sup:`2`. Its height is rounded to the 2.16 um
-step of the macro rows (203.040 um) and its width to 1.6 times that on the
-0.054 um site grid (324.864 um), so the core is 65,960 um\ :sup:`2` and 52.8%
-full at the floorplan. With a 2.16 um margin the die
-is 329.184 x 207.360 um, 68,259.6 um\ :sup:`2`.
+The outline below is fixed at RTL freeze (commit ``0287413``, run
+``place-4``). Its netlist has 15,106 um\ :sup:`2` of cells and 19,152
+um\ :sup:`2` of macros, 34,258 um\ :sup:`2` in all. At 53% the core needs
+64,638 um\ :sup:`2`. Its height is rounded to the 2.16 um step of the macro
+rows (200.880 um) and its width to 1.6 times that on the 0.054 um site grid
+(321.408 um), so the core is 64,564 um\ :sup:`2` and 53.1% full at the
+floorplan. With a 2.16 um margin the die is 325.728 x 205.200 um,
+66,839.4 um\ :sup:`2`.
 
 Macro pins lie on one vertical edge, on M4, and that edge faces the logic
 that uses it (``MY`` for pins on the east edge). Macros are obstructions on M1

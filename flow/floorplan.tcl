@@ -31,12 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 stage_note [format "%d cells of %.0f um2, macros %.0f um2" $cell_count $cell_area $macro_area]
 
-# Size the core for the target utilization and aspect ratio
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_target / $core_aspect_ratio)}]
-set core_height [expr {round($core_height / $macro_y_step) * $macro_y_step}]
-set site_width 0.054
-set core_width [expr {round($core_height * $core_aspect_ratio / $site_width) * $site_width}]
+# Place the fixed outline around the core
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 stage_note [format "core %.3f x %.3f um, utilization %.3f" $core_width $core_height \

@@ -1,6 +1,10 @@
 # Pumori-SDE flow settings
 
 # Floorplan
+# The outline was fixed at RTL freeze from the frozen netlist's area at 53%
+# utilization and an aspect of 1.6 (specification, Floorplan).
+set core_width 321.408
+set core_height 200.880
 set core_utilization 0.53
 set core_aspect_ratio 1.6
 set core_margin 2.16

@@ -27,16 +27,20 @@ set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $floorplan_db
 set floorplan_block [[$floorplan getChip] getBlock]
 set core [$floorplan_block getCoreArea]
-set core_width [expr {[$core dx] / double([$floorplan_block getDbUnitsPerMicron])}]
-set core_height [expr {[$core dy] / double([$floorplan_block getDbUnitsPerMicron])}]
+set built_width [expr {[$core dx] / double([$floorplan_block getDbUnitsPerMicron])}]
+set built_height [expr {[$core dy] / double([$floorplan_block getDbUnitsPerMicron])}]
 set used 0.0
 foreach inst [$floorplan_block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
-set aspect [expr {$core_width / $core_height}]
-progress [format "core %.3f x %.3f um, utilization %.3f, aspect %.3f" $core_width $core_height $utilization $aspect]
+set aspect [expr {$built_width / $built_height}]
+progress [format "core %.3f x %.3f um, utilization %.3f, aspect %.3f" $built_width $built_height $utilization $aspect]
+if {abs($built_width - $core_width) > 0.001 || abs($built_height - $core_height) > 0.001} {
+  violation [format "core %.3f x %.3f um is not the fixed outline %.3f x %.3f um" \
+    $built_width $built_height $core_width $core_height]
+}
 if {abs($utilization - $core_utilization) > $utilization_tolerance} {
   violation [format "utilization %.3f is not %.2f" $utilization $core_utilization]
 }
