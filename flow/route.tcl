@@ -7,10 +7,10 @@ if {![grt::have_routes]} {
   stage_fail "5_1_grt.odb holds no global routes"
 }
 
-# Route
-set route_arguments [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_signal_layer \
-  -droute_end_iter $route_iterations -verbose 1 -output_drc $::flow_dir/5_2_route_drc.rpt]
-detailed_route {*}$route_arguments
+# Route on the global routing layers
+set_routing_layers -signal $min_routing_layer-$max_signal_layer
+set_routing_layers -clock $min_clock_layer-$max_signal_layer
+detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $::flow_dir/5_2_route_drc.rpt
 
 # Check the wires
 if {[check_antennas]} {
