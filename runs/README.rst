@@ -118,3 +118,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - 116,732 placed
      - 18,256 cells, 56.7% utilization
+   * - place-4
+     - 0287413 (RTL freeze), clean checkout
+     - synthesis to detailed placement, six lanes
+     - -6.0
+     - -0.09
+     - \-
+     - \-
+     - \-
+     - 108,952 at synthesis, 109,317 placed
+     - 17,648 cells, 57.0% utilization
