@@ -95,9 +95,11 @@ Plan review
      - Run ``stage-slack-lanes``: per-stage slack at SS on the synthesized
        netlists at 6, 8 and 10 lanes, before layout. Every stage is
        positive; ``dm_s4`` and ``sm_s3`` keep more than a quarter period
-       before layout. Run ``backend-1`` after the clock tree: no arithmetic
-       stage keeps more than a quarter period, and five stages are negative
-       by 21 to 61 ps. Not yet run on a routed database.
+       before layout. Run ``backend-1`` after the clock tree: five stages
+       negative by 21 to 61 ps. The frozen RTL (run ``place-4``) moves work
+       out of ``dm_s2``, ``dm_s6`` and ``sm_s2``; before layout every stage
+       is positive and none keeps more than 232.3 ps. Not yet run on a
+       routed database of the frozen RTL.
    * - R8
      - The floorplan had no room in the north-east for the extension
        registers, and the east edge stacked 172.8 um of macros in 179 um.
@@ -109,9 +111,11 @@ Plan review
      - Floorplan script with halos, the floorplan check after global
        placement (run in CI) and ``check_placement`` after detailed placement
        (run ``ci-1-place``). Global routing in run ``backend-1`` ended
-       without overflow (24.8% of the resources used, M2 at 41.7%). After
-       hold repair the last incremental route overflowed, so the overflow at
-       the channel mouths is still to be located from its report.
+       without overflow (24.8% of the resources used, M2 at 41.7%), but the
+       last incremental route after hold repair overflowed. In run
+       ``backend-2`` the first route and both incremental routes, after 689
+       hold buffers, ended without overflow. Detailed routing decides the
+       channel mouths.
    * - R9
      - The support-row budget left out the row-end flush, gap fill and
        triangulation, and a near plane doubled every step.
@@ -129,8 +133,9 @@ Plan review
      - No change. Every cell count is an estimate until trial synthesis, and
        the limit stops a runaway netlist. The design is brought to size by
        ``DENSE_LANES`` and the counts are reported.
-     - Cell counts at synthesis for six and ten lanes in the run records.
-       The count after placement at six lanes is not yet recorded.
+     - Cell counts at synthesis for six and ten lanes in the run records,
+       and 109,317 placed cells at six lanes for the frozen RTL (run
+       ``place-4``).
 
 Second review
 -------------

@@ -128,3 +128,23 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - 108,952 at synthesis, 109,317 placed
      - 17,648 cells, 57.0% utilization
+   * - rtl-4
+     - c473d73 (frozen RTL, bench after the freeze)
+     - bench, coverage, mutants and faults (``make rtl-checks``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - backend-2
+     - f56f577 (RTL of 278182e), 12d4ba0 detailed routing
+     - cloning, clock tree, global routing, detailed routing
+     - -42.2 after the tree, -146.0 at global routing
+     - -5.01, -23.3
+     - +4.6, +3.3
+     - none
+     - see record
+     - 129,514 at global routing
+     - \-

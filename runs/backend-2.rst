@@ -1,0 +1,89 @@
+Second back-end pass
+====================
+
+Run ``backend-2`` is ``make signoff`` in a checkout of commit ``f56f577``
+whose build folder started from the placed database of run ``place-2`` (RTL
+of ``278182e``, the RTL before the freeze). Every stage input up to
+placement had the same content as in ``place-2``, so the flow went on from
+the cloning stage. Cloning ran at six threads and the later stages at
+twelve. Detailed routing first stopped at once on DRT-0509 (the layer
+options that this OpenROAD no longer takes); commit ``12d4ba0`` fixed the
+stage and the run went on from global routing.
+
+The run tests the back-end stages of the first pass with their fixes: the
+cloning rounds, the clock gates split into clusters, the trunk and the hold
+repair at global routing, now with supplies connected after the last
+incremental route.
+
+==============================  ===================  ===================
+Figure                          ``backend-1``        ``backend-2``
+==============================  ===================  ===================
+Register copies                 1,430 in one round   1,348 in two rounds
+Clock gates after the split     1,132                1,128
+Setup WNS after the tree        -65.5 ps             -42.2 ps
+Setup TNS after the tree        -7.80 ns             -5.01 ns
+Hold buffers at the tree        5,764                5,795
+Hold after the tree             +4.8 ps              +4.6 ps
+Setup WNS at global routing     -241.1 ps            -291.2 ps
+  after setup repair            -89.8 ps             -64.6 ps
+  after hold repair and the     -174.5 ps            -146.0 ps
+  last incremental route
+Hold buffers at global routing  944                  689
+Hold at global routing          -1.4 ps              +3.3 ps
+Overflow, last route            congestion           none
+Stage reached                   global routing       detailed routing
+==============================  ===================  ===================
+
+From the stages' output::
+
+    flow: split 111 clock gates into 1128
+    flow: round 1: added 1344 register copies
+    flow: round 2: added 4 register copies
+    flow: 0 matcher registers drive more than 24 loads
+    [INFO RSZ-0032] Inserted 5795 hold buffers.
+    worst slack max -42.2
+    tns max -5013.6
+    worst slack min 4.6
+    ...
+    worst slack max -291.2
+    final |      37 |    2560 |      459 |      2 |   420 |    +0.1% |  -64.556 | ...
+    [INFO RSZ-0032] Inserted 689 hold buffers.
+    worst slack max -146.0
+    tns max -23342.6
+    worst slack min 3.3
+
+Global-route parasitics cost 250 ps against the placement estimates after
+the tree, and setup repair, limited to a tenth of the failing endpoints, won
+back 227 ps of it. Hold repair and the last incremental route then cost
+81 ps. The last route now ends without overflow, so the stage saves its
+database.
+
+Per-stage slack after the tree (placement estimates, propagated clocks), on
+the RTL before the freeze:
+
+=========  ==========  =========
+Stage      Class       Slack ps
+=========  ==========  =========
+``dm_s0``  other       43.0
+``dm_s1``  other       255.4
+``dm_s2``  arithmetic  21.5
+``dm_s3``  arithmetic  4.9
+``dm_s4``  arithmetic  7.7
+``dm_s5``  other       17.5
+``dm_s6``  arithmetic  -36.9
+``dm_s7``  arithmetic  -27.3
+``dm_s8``  other       434.4
+``dm_s9``  arithmetic  -6.0
+``dm_s10`` other       249.6
+``sm_s0``  other       -24.2
+``sm_s1``  other       322.4
+``sm_s2``  arithmetic  -23.3
+``sm_s3``  arithmetic  109.4
+``sm_s4``  arithmetic  -29.9
+``sm_s5``  arithmetic  -27.8
+=========  ==========  =========
+
+Repair brings most stages to within a few tens of picoseconds of zero, so
+the table after the tree shows which stages have no logic margin left
+(``dm_s6``, ``dm_s7``, ``sm_s2``) rather than a balance. The frozen RTL
+moves work out of ``dm_s6`` and ``sm_s2`` (run ``place-4``).

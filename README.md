@@ -8,50 +8,52 @@ leave on one 64-bit AXI4-Stream output, and an APB3 port holds the frame size,
 thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
-**The block is not signed off.** This version carries the full-size RTL with
-its testbench, coverage and mutants in CI, constraints by mode, and the first
-back-end pass: register cloning, clock tree and global routing. Detailed
-routing, GDS, the hand-off views and the full sign-off run are not reached
-yet, and the RTL is not frozen.
+**The block is not signed off.** The RTL is frozen at commit `0287413`
+and places at -6.0 ps at SS. The second back-end pass (run `backend-2`, on
+the RTL before the freeze) reached detailed routing; fill, GDS, the hand-off
+views and the full sign-off run are not reached yet.
 
-![Layout after the clock tree, run backend-1](runs/img/cts.png)
+![Placement of the frozen RTL, run place-4](runs/img/placed.png)
 
-The picture shows run `backend-1` after the clock tree: line buffers and
+The picture shows run `place-4` after detailed placement: line buffers and
 support rings in the north row facing across their channels, the grid store
 below them, the dense rings and the plane store in the south-east, stream
 pins on the south edge and APB, clock, reset and test pins on the west edge.
+
+## RTL freeze
+
+The RTL is frozen at commit `0287413`. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit. The outline is fixed from the frozen netlist (specification,
+Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
+66,839.4 um2.
 
 ## Targets and results
 
 | Target | Goal | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Bench runs on the RTL | every run passes | 10 of 10 pass | `ci-2` | `278182e` |
-| Sustained throughput | >= 283.2 Mpixel/s | 445.0 Mpixel/s (234,754 cycles, two 1024 x 48 frames) | `ci-2` | `278182e` |
-| Plane read to output beat | <= 18 cycles | 10 cycles, asserted in every run | `ci-2` | `278182e` |
-| Extra-stage fault caught | the bench fails | caught by the latency assertion | `ci-2` | `278182e` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `ci-2` | `278182e` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `ci-2` | `278182e` |
-| Placed cells | about 50,000 | 116,141 at synthesis at `DENSE_LANES` = 6 (open) | `ci-2` | `278182e` |
+| Bench runs on the RTL | every run passes | 10 of 10 pass | `rtl-4` | `c473d73` |
+| Sustained throughput | >= 283.2 Mpixel/s | 445.0 Mpixel/s (234,754 cycles, two 1024 x 48 frames) | `rtl-4` | `c473d73` |
+| Plane read to output beat | <= 18 cycles | 10 cycles, asserted in every run | `rtl-4` | `c473d73` |
+| Extra-stage fault caught | the bench fails | caught by the latency assertion | `rtl-4` | `c473d73` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `rtl-4` | `c473d73` |
+| Mutants | 85% over all, 70% in control logic | 29 of 30, 18 of 20 | `rtl-4` | `c473d73` |
+| Placed cells | about 50,000 | 109,317 at `DENSE_LANES` = 6 (open) | `place-4` | `0287413` |
 | `DENSE_LANES` | 6 to 10 | 6 | `stage-slack-lanes` | `4e6a25c` |
-| Early sign-off (constraints, taps) | pass | PASS on the stitched database | `ci-2` | `278182e` |
-| Floorplan and scan check | pass | PASS: 324.9 x 203.0 um core, aspect 1.60, 52.8% at floorplan, 16 chains | `ci-2` | `278182e` |
-| Placed WNS at SS, `func` | >= -47 ps | -48.6 ps (open) | `ci-1-place` | `5d7312b` |
-| Placed WNS at SS, `func`, current RTL | >= -47 ps | -231.5 ps (open), before cloning | `place-2` | `4eb3c92` |
-| Matcher register fanout | <= 24 loads | 11 registers above 24 after the tree, worst 91 (open; cloning now repeats) | `backend-1` | `18e5dbf` |
-| Setup at SS after the clock tree | no negative slack | -65.5 ps, TNS -7.80 ns (placement estimates) | `backend-1` | `18e5dbf` |
-| Setup at SS at global routing | no negative slack | -89.8 ps, TNS -14.0 ns after repair | `backend-1` | `7f9c417` |
-| Hold after repair | no negative slack | +5.0 ps at global routing, both corners | `backend-1` | `7f9c417` |
-| Per-stage slack at SS | every stage positive, arithmetic <= 235 ps to spare | 5 stages negative by 21 to 61 ps, none above 235 ps (after the tree) | `backend-1` | `18e5dbf` |
-| Global-route overflow | none | none in the first route (24.8% used); congestion after hold repair | `backend-1` | `7f9c417` |
-| Clock insertion and skew at the registers | recorded | `clk` 275 to 407 ps over 22,631 sinks (spread 131.5 ps) | `backend-1` | `18e5dbf` |
-| SLVT share | <= 28% | 18.6% of 128,441 cells | `backend-1` | `18e5dbf` |
-| Scan shift through every chain | every chain shifts | 16 of 16 chains shift with 0 wrong bits; the trace cannot match 5 register copies (open) | `backend-1` | `18e5dbf` |
-| No unknown control output after reset | none | `m_disp_tlast` and `m_disp_tuser` unknown in this layout; reset added in `278182e` | `backend-1` | `18e5dbf` |
-| Utilization at the floorplan | 53% | 52.8%, 324.9 x 203.0 um core | `ci-2` | `278182e` |
+| Early sign-off (constraints, taps) | pass | PASS on the stitched database | `place-4` | `0287413` |
+| Floorplan and scan check | pass | PASS: fixed outline, aspect 1.60, 53.1% at floorplan, 16 chains | `place-4` | `11361c4` |
+| Placed WNS at SS, `func` | >= -47 ps | -6.0 ps, TNS -0.09 ns | `place-4` | `0287413` |
+| Per-stage slack before layout | every stage positive, arithmetic <= 235 ps to spare | PASS, 56.0 to 232.3 ps | `place-4` | `0287413` |
+| Matcher register fanout | <= 24 loads | PASS after placement, worst 24 | `place-4` | `0287413` |
+| Setup at SS after the clock tree | no negative slack | -42.2 ps, TNS -5.01 ns (placement estimates) | `backend-2` | `f56f577` |
+| Setup at SS at global routing | no negative slack | -146.0 ps, TNS -23.3 ns after repair and the last incremental route | `backend-2` | `f56f577` |
+| Hold after repair | no negative slack | +3.3 ps at global routing, both corners | `backend-2` | `f56f577` |
+| Global-route overflow | none | none | `backend-2` | `f56f577` |
 | Routed timing, DRC, LVS, IR drop | sign-off | not reached | | |
 
-Run `ci-2` is `.ci/run` on a fresh clone. The other runs are recorded in
-`runs/`, with the table in `runs/README.rst`.
+Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
+is the frozen RTL and whose bench has the scenes added after the freeze. The
+other runs are recorded in `runs/`, with the table in `runs/README.rst`.
 
 ## What is closed and what is open
 
@@ -61,38 +63,41 @@ Closed in this version:
   invalid and clamping rules fixed before the RTL.
 - Full-size RTL of every unit, a cycle-free reference model and a
   self-checking testbench that compares every output beat with the model.
-- Coverage and mutants run in CI and pass. The one mutant that survives (a
-  line-buffer SRAM enable held high) changes no output, since the extra reads
-  land in cycles where nothing uses the read data.
+- RTL freeze at `0287413`, with the outline derived from its netlist.
+- Coverage and mutants run in CI and pass.
 - The three cases of the second plan review are built in and covered by
   `test=core_reset`.
 - Constraints for `func` and `shift`, and a flow through global placement
   and scan stitching whose database passes the early sign-off check and the
   floorplan and scan check.
+- Placed timing of the frozen RTL within the trial target, with the heavy
+  matcher registers cloned ahead of placement repair (`runs/place-3.rst`,
+  `runs/place-4.rst`).
 - Back-end stages to GDS and the hand-off views (`flow/`), and the project's
   own checks (`scripts/own.mk`), each shown failing on a bad input.
 
 Open:
 
-- Detailed routing, fill, GDS, the hand-off views and the sign-off run
-  (`make signoff`) are not reached. The first back-end pass (`runs/backend-1.rst`)
-  stopped at global routing, where the hold buffers overflowed the last
-  incremental route. Its fixes are in commit `4eb3c92` and have been run only
-  through the cloning stage.
-- Setup at SS is -89.8 ps at global routing. The per-stage table shows five
-  stages negative by 21 to 61 ps while three register-copy stages keep 270 to
-  380 ps, so the RTL can rebalance them without a new stage. These RTL changes
-  are not made, and the RTL is not frozen.
-- The design is 2.3 times the planned cell count at six lanes, the nearest
+- The frozen RTL has not been through the back end. Run `backend-2` took
+  the RTL before the freeze (placement of run `place-2`) through cloning,
+  the clock tree and global routing into detailed routing
+  (`runs/backend-2.rst`). Fill, GDS, the hand-off views, `make signoff`
+  from a clean checkout and `runs/signoff.csv` are not reached.
+- Setup at SS is -146.0 ps at global routing in `backend-2`. Hold repair and
+  the last incremental route cost 81 ps after setup repair had reached
+  -64.6 ps.
+- The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
-- Placed timing at SS is -48.6 ps in run `ci-1-place` and -231.5 ps in run
-  `place-2` on the current RTL, against the trial target of -47 ps. The worst
-  paths leave the dense window's select and read registers, which reach
-  every lane through chains of repair buffers until the cloning stage after
-  placement splits them (`runs/place-2.rst`).
-- The own checks fail on the first pass as listed in `signoff/pending`:
-  matcher fanout, per-stage slack, the scan trace of five register copies and
-  the unknown beat flags of the older netlist.
+- Three mutants survive. A line-buffer SRAM enable held high changes no
+  output. An inverted condition on the support matcher's `verify_high`
+  changes only sweep lengths from the mutant check's all-ones start, since
+  the columns that it adds lie more than 127 columns from every check. The
+  lost reset of the dense support engine's `active_reg` reorders the
+  engine's entries after a core reset, but the data stay correct unless the
+  reset lands in a one- or two-cycle window with a particular support
+  layout, which no scene reaches yet.
+- The own checks have not run on a routed database; the rows in
+  `signoff/pending` give their last figures.
 - The 18-cycle bound is checked by the dense matcher's assertion in every
   bench run, and the extra-stage fault shows it failing. The bench cannot
   print the figure, since it may not look inside the design.
