@@ -58,6 +58,24 @@ back 227 ps of it. Hold repair and the last incremental route then cost
 81 ps. The last route now ends without overflow, so the stage saves its
 database.
 
+The worst path at global routing leaves ``ring_dense1`` and ends in lane 3's
+``dm_s6_distance``. The SRAM's ``rd_out[95]`` drives 46 fF of wire to five
+window gates without a buffer, which adds about 200 ps before the first
+gate, and an ``AOI211x1`` further on drives 12.5 fF with a 200 ps slew.
+Neither breaks a slew, capacitance or wire-length limit, so design repair
+leaves them, and setup repair reaches only a tenth of the endpoints. From
+the stage's database with global-route parasitics::
+
+    0.0  494.2   clock network delay (propagated)
+    5   46.2   27.1  239.8  734.0 v u_dense.ring_dense1.macro/rd_out[95] (fakeram7_64x256)
+    2    1.4   19.1  241.3  975.3 v _158033_/Y (OA21x2_ASAP7_75t_SL)
+    1   12.5  200.3   82.8 1133.2 ^ _173302_/Y (AOI211x1_ASAP7_75t_SL)
+    ...
+                            -146.0   slack (VIOLATED)
+
+The next pass should buffer the dense ring outputs at their pins and repair
+every failing endpoint at global routing.
+
 Per-stage slack after the tree (placement estimates, propagated clocks), on
 the RTL before the freeze:
 

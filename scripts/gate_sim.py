@@ -1,5 +1,6 @@
 # Gate-level simulation steps
 
+import argparse
 import os
 import pathlib
 import re
@@ -86,3 +87,13 @@ class Check:
         self.run(["iverilog", "-g2012", "-s", top, "-o", str(image), str(bench), str(netlist),
                   str(self.cell_library()), *map(str, memories)], self.work / "compile.log", 900)
         return self.run(["vvp", "-n", str(image)], self.work / "simulate.log", timeout, echo="PROGRESS")
+
+
+# Read the database, work folder and time limit that every check takes
+def start_check(name, timeout):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--db", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=timeout)
+    arguments = parser.parse_args()
+    return Check(name, arguments.work), arguments

@@ -1,9 +1,8 @@
 # Scan shift simulation through every chain
 
-import argparse
 import re
 
-from gate_sim import Check
+from gate_sim import start_check
 
 WINDOW = 64
 
@@ -76,12 +75,7 @@ module scan_shift_tb;
 endmodule
 """
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--db", required=True)
-parser.add_argument("--work", required=True)
-parser.add_argument("--timeout", type=int, default=1800)
-arguments = parser.parse_args()
-check = Check("scan_shift", arguments.work)
+check, arguments = start_check("scan_shift", 1800)
 
 # Trace the chains in the database
 netlist = check.netlist(arguments.db)

@@ -1,9 +1,8 @@
 # Control outputs known after reset
 
-import argparse
 import re
 
-from gate_sim import Check
+from gate_sim import start_check
 
 CHECK_CYCLES = 200
 
@@ -65,12 +64,7 @@ module xcheck_tb;
 endmodule
 """
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--db", required=True)
-parser.add_argument("--work", required=True)
-parser.add_argument("--timeout", type=int, default=1200)
-arguments = parser.parse_args()
-check = Check("xcheck", arguments.work)
+check, arguments = start_check("xcheck", 1200)
 
 # Take every one-bit output of the netlist as a control output
 netlist = check.netlist(arguments.db)
