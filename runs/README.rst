@@ -140,11 +140,11 @@ the run's own reports at SS unless a column says otherwise.
      - \-
    * - backend-2
      - f56f577 (RTL of 278182e), 12d4ba0 detailed routing
-     - cloning, clock tree, global routing, detailed routing
+     - cloning, clock tree, global routing; detailed routing stopped at 60% of its first iteration (38.5 GB)
      - -42.2 after the tree, -146.0 at global routing
      - -5.01, -23.3
      - +4.6, +3.3
      - none
-     - see record
+     - 18,316 at 60% of the first iteration
      - 129,514 at global routing
      - \-

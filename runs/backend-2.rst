@@ -31,7 +31,10 @@ Setup WNS at global routing     -241.1 ps            -291.2 ps
 Hold buffers at global routing  944                  689
 Hold at global routing          -1.4 ps              +3.3 ps
 Overflow, last route            congestion           none
-Stage reached                   global routing       detailed routing
+Detailed-route violations       not run              18,316 at 60% of the
+                                                     first iteration
+Stage reached                   global routing       detailed routing, 60% of
+                                                     its first iteration
 ==============================  ===================  ===================
 
 From the stages' output::
@@ -105,3 +108,21 @@ Repair brings most stages to within a few tens of picoseconds of zero, so
 the table after the tree shows which stages have no logic margin left
 (``dm_s6``, ``dm_s7``, ``sm_s2``) rather than a balance. The frozen RTL
 moves work out of ``dm_s6`` and ``sm_s2`` (run ``place-4``).
+
+Detailed routing at twelve threads took 10.5 minutes for pin access and
+then 35.5 minutes for 60% of its first iteration, with 18,316 violations
+counted by then. Its memory grew to 38.5 GB of the machine's 47 GB, so the
+run was stopped there to leave room for the other jobs. Fill, GDS, the views
+and the sign-off run were not reached. From the stage's output::
+
+    [INFO DRT-0267] cpu time = 02:03:21, elapsed time = 00:10:33, memory = 3043.63 (MB), peak = 3192.81 (MB)
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 20% with 0 violations.
+        elapsed time = 00:06:19, memory = 30311.40 (MB).
+        Completing 60% with 18316 violations.
+        elapsed time = 00:35:30, memory = 38451.26 (MB).
+
+At that rate the first iteration alone takes about an hour. The next pass
+should route at fewer threads, so that memory stays within the machine,
+and start detailed routing only once global routing is near timing.
+

@@ -10,7 +10,8 @@ clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
 **The block is not signed off.** The RTL is frozen at commit `0287413`
 and places at -6.0 ps at SS. The second back-end pass (run `backend-2`, on
-the RTL before the freeze) reached detailed routing; fill, GDS, the hand-off
+the RTL before the freeze) reached detailed routing, which was stopped in its
+first iteration when its memory reached 38.5 GB. Fill, GDS, the hand-off
 views and the full sign-off run are not reached yet.
 
 ![Placement of the frozen RTL, run place-4](runs/img/placed.png)
@@ -49,6 +50,7 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Setup at SS at global routing | no negative slack | -146.0 ps, TNS -23.3 ns after repair and the last incremental route | `backend-2` | `f56f577` |
 | Hold after repair | no negative slack | +3.3 ps at global routing, both corners | `backend-2` | `f56f577` |
 | Global-route overflow | none | none | `backend-2` | `f56f577` |
+| Detailed routing | no violations | stopped at 60% of the first iteration with 18,316 violations (38.5 GB) | `backend-2` | `12d4ba0` |
 | Routed timing, DRC, LVS, IR drop | sign-off | not reached | | |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
@@ -78,9 +80,10 @@ Closed in this version:
 
 Open:
 
-- The frozen RTL has not been through the back end. Run `backend-2` took
-  the RTL before the freeze (placement of run `place-2`) through cloning,
-  the clock tree and global routing into detailed routing
+- No routed database exists. Run `backend-2` took the RTL before the
+  freeze (placement of run `place-2`) through cloning, the clock tree and
+  global routing; detailed routing at twelve threads had 18,316 violations
+  at 60% of its first iteration and 38.5 GB of memory when it was stopped
   (`runs/backend-2.rst`). Fill, GDS, the hand-off views, `make signoff`
   from a clean checkout and `runs/signoff.csv` are not reached.
 - Setup at SS is -146.0 ps at global routing in `backend-2`. Hold repair and
@@ -98,6 +101,14 @@ Open:
   layout, which no scene reaches yet.
 - The own checks have not run on a routed database; the rows in
   `signoff/pending` give their last figures.
+- Known weaknesses of the flow and scripts: the scan enable reaches the
+  flops through the buffer chains that repair builds, not a planned tree;
+  the cloning stage counts loads through buffers and inverters while the
+  fanout check also looks through hold buffers, so the two agree only
+  before hold repair; the synthesized-area sum is written in the floorplan,
+  report and physical-figures scripts separately; and the back end reads
+  its two corners through a procedure of its own beside the single-corner
+  one.
 - The 18-cycle bound is checked by the dense matcher's assertion in every
   bench run, and the extra-stage fault shows it failing. The bench cannot
   print the figure, since it may not look inside the design.
