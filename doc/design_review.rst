@@ -98,8 +98,10 @@ Plan review
        before layout. Run ``backend-1`` after the clock tree: five stages
        negative by 21 to 61 ps. The frozen RTL (run ``place-4``) moves work
        out of ``dm_s2``, ``dm_s6`` and ``sm_s2``; before layout every stage
-       is positive and none keeps more than 232.3 ps. Not yet run on a
-       routed database of the frozen RTL.
+       is positive and none keeps more than 232.3 ps. After its clock tree
+       (run ``backend-3``) five stages are negative by 8.9 to 33.2 ps and
+       none keeps more than a quarter period. Not yet run on a routed
+       database.
    * - R8
      - The floorplan had no room in the north-east for the extension
        registers, and the east edge stacked 172.8 um of macros in 179 um.
@@ -114,8 +116,8 @@ Plan review
        without overflow (24.8% of the resources used, M2 at 41.7%), but the
        last incremental route after hold repair overflowed. In run
        ``backend-2`` the first route and both incremental routes, after 689
-       hold buffers, ended without overflow. Detailed routing decides the
-       channel mouths.
+       hold buffers, ended without overflow, as did those of the frozen RTL
+       in run ``backend-3``. Detailed routing decides the channel mouths.
    * - R9
      - The support-row budget left out the row-end flush, gap fill and
        triangulation, and a near plane doubled every step.

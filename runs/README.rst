@@ -148,3 +148,13 @@ the run's own reports at SS unless a column says otherwise.
      - 18,316 at 60% of the first iteration
      - 129,514 at global routing
      - \-
+   * - backend-3
+     - 0287413 (frozen RTL), placement of place-4
+     - cloning, clock tree, global routing
+     - -49.9 after the tree, -73.9 at global routing
+     - -2.09, -7.23
+     - +4.6, +2.1
+     - none
+     - \-
+     - 123,525 at global routing
+     - 19,500 cells after the tree, 59.9% utilization

@@ -8,11 +8,11 @@ leave on one 64-bit AXI4-Stream output, and an APB3 port holds the frame size,
 thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
-**The block is not signed off.** The RTL is frozen at commit `0287413`
-and places at -6.0 ps at SS. The second back-end pass (run `backend-2`, on
-the RTL before the freeze) reached detailed routing, which was stopped in its
-first iteration when its memory reached 38.5 GB. Fill, GDS, the hand-off
-views and the full sign-off run are not reached yet.
+**The block is not signed off.** The RTL is frozen at commit `0287413`.
+It places at -6.0 ps at SS and reaches global routing at -73.9 ps. Detailed
+routing was tried on the RTL before the freeze and stopped in its first
+iteration when its memory reached 38.5 GB. Fill, GDS, the hand-off views
+and the full sign-off run are not reached yet.
 
 ![Placement of the frozen RTL, run place-4](runs/img/placed.png)
 
@@ -46,10 +46,13 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Placed WNS at SS, `func` | >= -47 ps | -6.0 ps, TNS -0.09 ns | `place-4` | `0287413` |
 | Per-stage slack before layout | every stage positive, arithmetic <= 235 ps to spare | PASS, 56.0 to 232.3 ps | `place-4` | `0287413` |
 | Matcher register fanout | <= 24 loads | PASS after placement, worst 24 | `place-4` | `0287413` |
-| Setup at SS after the clock tree | no negative slack | -42.2 ps, TNS -5.01 ns (placement estimates) | `backend-2` | `f56f577` |
-| Setup at SS at global routing | no negative slack | -146.0 ps, TNS -23.3 ns after repair and the last incremental route | `backend-2` | `f56f577` |
-| Hold after repair | no negative slack | +3.3 ps at global routing, both corners | `backend-2` | `f56f577` |
-| Global-route overflow | none | none | `backend-2` | `f56f577` |
+| Setup at SS after the clock tree | no negative slack | -49.9 ps, TNS -2.09 ns (placement estimates) | `backend-3` | `0287413` |
+| Per-stage slack after the clock tree | every stage positive, arithmetic <= 235 ps to spare | 5 stages negative by 8.9 to 33.2 ps, none above 235 ps (open) | `backend-3` | `0287413` |
+| Clock insertion and skew at the registers | recorded | `clk` 270 to 442 ps over 22,988 sinks (spread 172.1 ps) | `backend-3` | `0287413` |
+| SLVT share | <= 28% | 10.0% of 121,492 cells | `backend-3` | `0287413` |
+| Setup at SS at global routing | no negative slack | -73.9 ps, TNS -7.23 ns after repair and the last incremental route | `backend-3` | `0287413` |
+| Hold after repair | no negative slack | +2.1 ps at global routing, both corners | `backend-3` | `0287413` |
+| Global-route overflow | none | none | `backend-3` | `0287413` |
 | Detailed routing | no violations | stopped at 60% of the first iteration with 18,316 violations (38.5 GB) | `backend-2` | `12d4ba0` |
 | Routed timing, DRC, LVS, IR drop | sign-off | not reached | | |
 
@@ -80,15 +83,17 @@ Closed in this version:
 
 Open:
 
-- No routed database exists. Run `backend-2` took the RTL before the
-  freeze (placement of run `place-2`) through cloning, the clock tree and
-  global routing; detailed routing at twelve threads had 18,316 violations
-  at 60% of its first iteration and 38.5 GB of memory when it was stopped
+- No routed database exists. Run `backend-3` took the frozen RTL through
+  cloning, the clock tree and global routing (`runs/backend-3.rst`). Run
+  `backend-2`, on the RTL before the freeze, went on into detailed routing,
+  which at twelve threads had 18,316 violations at 60% of its first
+  iteration and 38.5 GB of memory when it was stopped
   (`runs/backend-2.rst`). Fill, GDS, the hand-off views, `make signoff`
   from a clean checkout and `runs/signoff.csv` are not reached.
-- Setup at SS is -146.0 ps at global routing in `backend-2`. Hold repair and
-  the last incremental route cost 81 ps after setup repair had reached
-  -64.6 ps.
+- Setup at SS is -73.9 ps at global routing in `backend-3`. The worst paths
+  leave the dense ring SRAMs, whose outputs drive long unbuffered wires to
+  the window logic, and the argmin stage `dm_s7`, which is also the worst
+  stage after the tree.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
 - Three mutants survive. A line-buffer SRAM enable held high changes no
