@@ -126,3 +126,15 @@ At that rate the first iteration alone takes about an hour. The next pass
 should route at fewer threads, so that memory stays within the machine,
 and start detailed routing only once global routing is near timing.
 
+An experiment on the global-routing database of this run buffered every net
+longer than 60 um (``repair_design -max_wire_length 60`` inside an
+incremental route). It inserted 4,569 buffers in 3,108 nets and took the
+WNS from -146.0 to -114.8 ps, while the TNS grew from -23.3 to -31.0 ns. A
+setup repair of every failing endpoint after it had not ended when the
+experiment was stopped, so the idea is not judged yet::
+
+    [INFO RSZ-0037] Found 3108 long wires.
+    [INFO RSZ-0038] Inserted 4569 buffers in 3108 nets.
+    worst slack max -114.8
+    tns max -31024.7
+

@@ -98,3 +98,13 @@ Detailed routing was not started in this run: at twelve threads it needed
 left at global routing with -73.9 ps, short of the near-closed timing at
 which detailed routing is worth its hours.
 
+A probe of detailed routing on this database at eight threads (the stage of
+commit ``12d4ba0``, run by hand) reached 20% of its first iteration in 9.4
+minutes with 28.3 GB of memory, against 30.3 GB at the same point at twelve
+threads in run ``backend-2``. Memory therefore does not fall much with the
+thread count. The probe was stopped unfinished::
+
+        elapsed time = 00:03:18, memory = 14772.27 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:09:24, memory = 28280.21 (MB).
+
