@@ -2,10 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Cloning
-set matcher_max_loads 24
-set clone_inverter INVx2_ASAP7_75t_L
-set clone_rounds 4
+# Clock gate split
 set cluster_gate ICGx4_ASAP7_75t_R
 set gate_cluster 16
 

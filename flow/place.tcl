@@ -1,6 +1,6 @@
 # Pumori-SDE repair and detailed placement
 
-source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clone_registers.tcl]
 read_stage 3_2_stitch
 set_dont_use $dont_use_cells

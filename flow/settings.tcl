@@ -62,6 +62,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set place_density 0.60
 set setup_margin 0
 
+# Register cloning, ahead of placement repair and again after the clock gate split
+set matcher_max_loads 24
+set clone_inverter INVx2_ASAP7_75t_L
+set clone_rounds 4
+
 # Scan
 set scan_chains 16
 set apb_chain 0
