@@ -158,3 +158,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - 123,525 at global routing
      - 19,500 cells after the tree, 59.9% utilization
+   * - ci-3
+     - 4255b46
+     - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
