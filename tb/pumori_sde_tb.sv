@@ -10,6 +10,12 @@ module pumori_sde_tb;
   localparam int  APB_WAIT_LIMIT  = 400;
   localparam real RUN_LIMIT_NS    = 8.0e5;
 
+  // Lead from a 32x16 frame's first beats to the core reset, and the number of one-cycle steps.
+  // The reset's first cycle then falls from four cycles before to three cycles after the cycle in
+  // which the frame's first pixel reads its candidate columns.
+  localparam int  FIRST_FETCH_LEAD  = 355;
+  localparam int  FIRST_FETCH_STEPS = 8;
+
   // Run options
   string       test_name = "workload";
   int unsigned seed = 1;
@@ -512,12 +518,14 @@ module pumori_sde_tb;
       sde_config_t first = sized_config(48, 16);
       sde_config_t second = sized_config(48, 16);
       sde_config_t pending = sized_config(32, 16);
+      sde_config_t low_limit = sized_config(32, 16);
       sde_config_t sweep[2];
       logic [31:0] status;
 
       second.penalty = '{0, 20, 40, 60, 80, 100, 120, 140};
       second.cost_limit = 1200;
       pending.ratio = 10;
+      low_limit.cost_limit = 40;
 
       $display("%s  core reset after an odd number of commits", stamp());
       apply_config(first);
@@ -607,6 +615,26 @@ module pumori_sde_tb;
         core_reset(3, 1'b1, 1'b1);
         wait_checked(scoreboard.frames_checked + 1);
         $display("%s  fetch phase %0d: first frame after the reset passed", stamp(), phase);
+      end
+      wait_drained();
+
+      // Step the core reset across the first candidate fetch of a frame.
+      // A candidate engine left active by the reset would keep the far frame's column 1 and serve it
+      // to pixel 1 of the shifted frame, where the low cost limit leaves the model with no match.
+      $display("%s  core reset swept across the first candidate fetch of a frame", stamp());
+      apply_config(low_limit);
+      for (int step = 0; step < FIRST_FETCH_STEPS; step++) begin
+        // Stop the far frame after 12 rows so that the reset always cuts it.
+        // Twelve rows are enough for its first dense row to start.
+        queue_rows(make_scene("far", 32, 12, seed + 800), 16);
+        queue_scene(make_scene("shifted", 32, 16, seed + 800));
+        wait_accepted(scoreboard.pairs_accepted + 1);
+
+        // Reset the core a cycle later at each step
+        repeat (FIRST_FETCH_LEAD + step) @(posedge clk);
+        core_reset(2, 1'b1, 1'b1);
+        wait_checked(scoreboard.frames_checked + 1);
+        $display("%s  first fetch step %0d: frame after the reset passed", stamp(), step);
       end
       wait_drained();
     endtask

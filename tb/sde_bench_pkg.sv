@@ -250,6 +250,9 @@ package sde_bench_pkg;
 
         "far": fill(0, 0.0, 0.0, 0.0);
 
+        // Wall one column nearer than "far", with the same left image for the same seed
+        "shifted": fill(0, 1.0, 0.0, 0.0);
+
         // Flat patches on a textured wall
         "textureless": begin
           fill(0, 30.0, 0.0, 0.0);
