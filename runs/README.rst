@@ -138,6 +138,16 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - rtl-5
+     - edb6e46 (frozen RTL, core reset swept across the first candidate read)
+     - bench, coverage, mutants and faults (``make rtl-checks``), 14 of 14 bench items, lines 99.6%, branches 99.4%, mutants 29 of 30 and 19 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - backend-2
      - f56f577 (RTL of 278182e), 12d4ba0 detailed routing
      - cloning, clock tree, global routing; detailed routing stopped at 60% of its first iteration (38.5 GB)

@@ -33,12 +33,12 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 
 | Target | Goal | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Bench runs on the RTL | every run passes | 10 of 10 pass | `rtl-4` | `c473d73` |
-| Sustained throughput | >= 283.2 Mpixel/s | 445.0 Mpixel/s (234,754 cycles, two 1024 x 48 frames) | `rtl-4` | `c473d73` |
-| Plane read to output beat | <= 18 cycles | 10 cycles, asserted in every run | `rtl-4` | `c473d73` |
-| Extra-stage fault caught | the bench fails | caught by the latency assertion | `rtl-4` | `c473d73` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `rtl-4` | `c473d73` |
-| Mutants | 85% over all, 70% in control logic | 29 of 30, 18 of 20 | `rtl-4` | `c473d73` |
+| Bench runs on the RTL | every run passes | 10 of 10 pass | `rtl-5` | `edb6e46` |
+| Sustained throughput | >= 283.2 Mpixel/s | 445.0 Mpixel/s (234,754 cycles, two 1024 x 48 frames) | `rtl-5` | `edb6e46` |
+| Plane read to output beat | <= 18 cycles | 10 cycles, asserted in every run | `rtl-5` | `edb6e46` |
+| Extra-stage fault caught | the bench fails | caught by the latency assertion | `rtl-5` | `edb6e46` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `rtl-5` | `edb6e46` |
+| Mutants | 85% over all, 70% in control logic | 29 of 30, 19 of 20 | `rtl-5` | `edb6e46` |
 | Placed cells | about 50,000 | 109,317 at `DENSE_LANES` = 6 (open) | `place-4` | `0287413` |
 | `DENSE_LANES` | 6 to 10 | 6 | `stage-slack-lanes` | `4e6a25c` |
 | Early sign-off (constraints, taps) | pass | PASS on the stitched database | `place-4` | `0287413` |
@@ -96,14 +96,15 @@ Open:
   stage after the tree.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
-- Three mutants survive. A line-buffer SRAM enable held high changes no
+- Two mutants survive. A line-buffer SRAM enable held high changes no
   output. An inverted condition on the support matcher's `verify_high`
   changes only sweep lengths from the mutant check's all-ones start, since
   the columns that it adds lie more than 127 columns from every check. The
-  lost reset of the dense support engine's `active_reg` reorders the
-  engine's entries after a core reset, but the data stay correct unless the
-  reset lands in a one- or two-cycle window with a particular support
-  layout, which no scene reaches yet.
+  lost reset of the dense support engine's `active_reg`, a survivor until
+  run `rtl-5`, is caught by `test=core_reset`. Its last sweep steps a core
+  reset across the first candidate read of a frame, so that an engine left
+  active would serve pixel 1 of the next frame from a stale spare column,
+  and a low cost limit makes that pixel differ from the model.
 - The own checks have not run on a routed database; the rows in
   `signoff/pending` give their last figures.
 - Known weaknesses of the flow and scripts: the scan enable reaches the
