@@ -1,7 +1,7 @@
 # Pumori-SDE filler cells
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 5_2_route
+read_stage 5_3_eco
 
 # Fill the rows
 # Give every flavour its own fillers. The placer fills each gap with the implant

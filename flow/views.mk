@@ -5,7 +5,7 @@ final_sdc = constraints/pumori_sde_func.sdc
 views_sdc = constraints/pumori_sde_views.sdc $(final_sdc)
 
 # Fill
-$(eval $(call tcl_stage,6_1_fill,$(FLOW_DIR)/5_2_route.odb,fill))
+$(eval $(call tcl_stage,6_1_fill,$(FLOW_DIR)/5_3_eco.odb,fill))
 
 # Final database, layout, netlist and constraints
 final_outputs = $(addprefix $(FLOW_DIR)/6_final.,odb def v sdc)

@@ -1,0 +1,98 @@
+# Pumori-SDE timing ECO on the routed database
+
+source [file join [file dirname [info script]] backend.tcl]
+set ::clock_tree_built 1
+read_corner_stage 5_2_route
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Extract the routed wires
+# The kit has one set of extraction rules, so both corners read the same RC.
+proc read_routed_parasitics {spef} {
+  file delete $spef
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  if {![file exists $spef]} {
+    stage_fail "extraction gave no parasitics"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+# Time changed nets on placement estimates until they are routed again
+# Incremental global routing can't start from the guides of a read database
+# (GRT-0228), so repair runs without it and the design is routed globally after.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 routed
+read_routed_parasitics $flow_dir/5_3_eco_routed.spef
+
+# Note every net's pins and where their cells stand
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set before [net_signatures $block]
+
+# Repair setup, then hold, on the extracted wires
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_legal_placement
+
+# Unroute every net whose pins changed or moved
+set unrouted 0
+dict for {name pins} [net_signatures $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr unrouted
+}
+stage_note "$unrouted nets to route again"
+
+# Route the changed nets
+# Nets that kept their wires are routed again only where the changed ones need room.
+if {$unrouted > 0} {
+  set_routing_layers -signal $min_routing_layer-$max_signal_layer
+  set_routing_layers -clock $min_clock_layer-$max_signal_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
+  set_global_routing_layer_adjustment M2 $m2_adjustment
+  global_route -congestion_report_file $flow_dir/5_3_eco_congestion.rpt -congestion_iterations 100
+  detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $flow_dir/5_3_eco_drc.rpt
+}
+
+# Check the wires
+if {[check_antennas]} {
+  stage_fail "antenna violations after the ECO"
+}
+stage_note "[detailed_route_num_drvs] routing violations"
+if {![design_is_routed]} {
+  stage_fail "the design has unrouted nets"
+}
+
+# Report timing on the new wires
+read_routed_parasitics $flow_dir/5_3_eco.spef
+
+global_connect
+finish_stage 5_3_eco supplies placement
