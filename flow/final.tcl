@@ -27,3 +27,14 @@ write_verilog -remove_cells $physical_only $flow_dir/6_final.v
 stage_note "wrote 6_final.v"
 
 finish_stage 6_final supplies placement
+
+# Extract the routed wires for the own checks
+# The database is written first, because extraction drops the router's patches.
+file delete $flow_dir/6_final.spef
+define_process_corner -ext_model_index 0 routed
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $flow_dir/6_final.spef
+if {![file exists $flow_dir/6_final.spef]} {
+  stage_fail "extraction gave no parasitics"
+}
+stage_note "wrote 6_final.spef"

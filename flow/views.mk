@@ -8,7 +8,7 @@ views_sdc = constraints/pumori_sde_views.sdc $(final_sdc)
 $(eval $(call tcl_stage,6_1_fill,$(FLOW_DIR)/5_3_eco.odb,fill))
 
 # Final database, layout, netlist and constraints
-final_outputs = $(addprefix $(FLOW_DIR)/6_final.,odb def v sdc)
+final_outputs = $(addprefix $(FLOW_DIR)/6_final.,odb def v sdc spef)
 
 $(FLOW_DIR)/stamps/6_final.sha: $(FLOW_DIR)/6_1_fill.odb flow/final.tcl $(stage_common) $(final_sdc) FORCE
 	$(content_stamp)
