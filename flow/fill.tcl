@@ -1,7 +1,15 @@
 # Pumori-SDE filler cells
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 5_3_eco
+# Start from the routed database that the build names (views.mk)
+set source 5_3_eco
+if {[info exists ::env(FILL_SOURCE)]} {
+  set source $::env(FILL_SOURCE)
+}
+if {$source ni {5_2_route 5_3_eco}} {
+  stage_fail "FILL_SOURCE must be 5_2_route or 5_3_eco, not $source"
+}
+read_stage $source
 
 # Fill the rows
 # Give every flavour its own fillers. The placer fills each gap with the implant

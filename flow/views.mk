@@ -5,7 +5,13 @@ final_sdc = constraints/pumori_sde_func.sdc
 views_sdc = constraints/pumori_sde_views.sdc $(final_sdc)
 
 # Fill
-$(eval $(call tcl_stage,6_1_fill,$(FLOW_DIR)/5_3_eco.odb,fill))
+# FILL_SOURCE names the routed database that fill starts from: the ECO stage's
+# by default, or 5_2_route to take the detailed route without the ECO.
+export FILL_SOURCE ?= 5_3_eco
+ifeq ($(filter $(FILL_SOURCE),5_2_route 5_3_eco),)
+$(error FILL_SOURCE must be 5_2_route or 5_3_eco, not $(FILL_SOURCE))
+endif
+$(eval $(call tcl_stage,6_1_fill,$(FLOW_DIR)/$(FILL_SOURCE).odb,fill))
 
 # Final database, layout, netlist and constraints
 final_outputs = $(addprefix $(FLOW_DIR)/6_final.,odb def v sdc spef)
