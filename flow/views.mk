@@ -32,6 +32,13 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/6_gds.sha
 	set -o pipefail; FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/6_final.def $@ 2>&1 \
 		| tee $(FLOW_DIR)/logs/6_gds.log
 
+# Picture of the routed layout
+$(FLOW_DIR)/stamps/6_image.sha: $(FLOW_DIR)/6_final.gds flow/routed_image.py FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/stamps/6_image.sha
+	$(PYTHON_EXE) flow/routed_image.py $(FLOW_DIR)/6_final.gds $@
+
 # Abstract
 $(FLOW_DIR)/stamps/6_abstract.sha: $(FLOW_DIR)/6_final.odb flow/abstract.tcl $(stage_common) FORCE
 	$(content_stamp)
@@ -59,7 +66,8 @@ $(views_dir)/pumori_sde.%: $(FLOW_DIR)/6_final.%
 
 views_files = $(addprefix $(views_dir)/pumori_sde,.lef _ss.lib _ff.lib _ss.spef _ff.spef .v .sdc .gds)
 
-.PHONY: flow-final flow-gds views
+.PHONY: flow-final flow-gds flow-image views
 flow-final: $(final_outputs)
 flow-gds: $(FLOW_DIR)/6_final.gds
+flow-image: $(FLOW_DIR)/6_final.png
 views: $(views_files)
