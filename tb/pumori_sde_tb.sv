@@ -16,6 +16,11 @@ module pumori_sde_tb;
   localparam int  FIRST_FETCH_LEAD  = 355;
   localparam int  FIRST_FETCH_STEPS = 8;
 
+  // Lead from a 160x20 frame's first beats to a core reset in its first support row. The reset
+  // then falls at the stop at column 95. Leads from 500 to 900 keep it between the stops at
+  // columns 65 and 125, while the checks of the first columns wait.
+  localparam int  SUPPORT_ROW_LEAD = 700;
+
   // Run options
   string       test_name = "workload";
   int unsigned seed = 1;
@@ -636,6 +641,23 @@ module pumori_sde_tb;
         wait_checked(scoreboard.frames_checked + 1);
         $display("%s  first fetch step %0d: frame after the reset passed", stamp(), step);
       end
+      wait_drained();
+
+      // Cut a frame inside its first support row, then send the whole frame again.
+      // The reset clears the valid bits of the waiting checks but leaves their low columns in the
+      // check queue. Each row of the next frame ends with checks below column 125 whose sweeps must
+      // still reach the row end, where the far wall's match lies.
+      $display("%s  core reset inside a support row, then a far wall at the row end", stamp());
+      apply_config(sized_config(160, 20));
+      queue_rows(make_scene("wall_end", 160, 10, seed + 850), 20);
+      queue_scene(make_scene("wall_end", 160, 20, seed + 850));
+      wait_accepted(scoreboard.pairs_accepted + 1);
+
+      // Reset while the first checks wait
+      repeat (SUPPORT_ROW_LEAD) @(posedge clk);
+      core_reset(2, 1'b1, 1'b1);
+      wait_checked(scoreboard.frames_checked + 1);
+      $display("%s  frame after the support row reset passed", stamp());
       wait_drained();
     endtask
 

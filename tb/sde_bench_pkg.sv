@@ -253,6 +253,13 @@ package sde_bench_pkg;
         // Wall one column nearer than "far", with the same left image for the same seed
         "shifted": fill(0, 1.0, 0.0, 0.0);
 
+        // Near wall that ends 13 columns before the row end, with a far wall behind it.
+        // At 160 wide the far wall's two grid points give the highest check columns of each row.
+        "wall_end": begin
+          fill(0, 50.0, 0.0, 0.0);
+          plane(1, 35.0, 0.0, 0.0, width - 13, 0, width - 1, height - 1);
+        end
+
         // Flat patches on a textured wall
         "textureless": begin
           fill(0, 30.0, 0.0, 0.0);
