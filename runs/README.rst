@@ -178,3 +178,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - ci-4
+     - dd60093
+     - ``.ci/run`` on a fresh clone with an empty HOME on a new build machine, 55 minutes, signoff 1.6d; mutants 29 of 30 and 20 of 20, coverage 99.6% and 99.4%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

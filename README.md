@@ -38,7 +38,7 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Plane read to output beat | <= 18 cycles | 10 cycles, asserted in every run | `rtl-5` | `edb6e46` |
 | Extra-stage fault caught | the bench fails | caught by the latency assertion | `rtl-5` | `edb6e46` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `rtl-5` | `edb6e46` |
-| Mutants | 85% over all, 70% in control logic | 29 of 30, 19 of 20 | `rtl-5` | `edb6e46` |
+| Mutants | 85% over all, 70% in control logic | 29 of 30, 20 of 20 | `ci-4` | `dd60093` |
 | Placed cells | about 50,000 | 109,317 at `DENSE_LANES` = 6 (open) | `place-4` | `0287413` |
 | `DENSE_LANES` | 6 to 10 | 6 | `stage-slack-lanes` | `4e6a25c` |
 | Early sign-off (constraints, taps) | pass | PASS on the stitched database | `place-4` | `0287413` |
@@ -96,15 +96,18 @@ Open:
   stage after the tree.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
-- Two mutants survive. A line-buffer SRAM enable held high changes no
-  output. An inverted condition on the support matcher's `verify_high`
-  changes only sweep lengths from the mutant check's all-ones start, since
-  the columns that it adds lie more than 127 columns from every check. The
-  lost reset of the dense support engine's `active_reg`, a survivor until
-  run `rtl-5`, is caught by `test=core_reset`. Its last sweep steps a core
-  reset across the first candidate read of a frame, so that an engine left
-  active would serve pixel 1 of the next frame from a stale spare column,
-  and a low cost limit makes that pixel differ from the model.
+- One mutant survives: a line-buffer SRAM enable held high, which changes
+  no output, since the extra reads are never used. The inverted load
+  condition of the support matcher's `verify_high`, a survivor until run
+  `ci-4`, is caught by the last step of `test=core_reset`. A core reset
+  inside the first support row of a `wall_end` frame leaves low columns in
+  the check queue, and a sweep whose end followed them would stop near
+  column 127 and fail the far wall's support points. The step depends on
+  the reset landing inside that row, which the bench cannot observe, so a
+  change of the support row's timing could lose the catch without failing.
+  Under random start values the RTL's assertions can fire at 0 ns, before
+  the reset synchronizers have filled; the bench runs and gate simulation
+  are not affected.
 - The own checks have not run on a routed database; the rows in
   `signoff/pending` give their last figures.
 - Known weaknesses of the flow and scripts: the scan enable reaches the
