@@ -168,6 +168,16 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - 123,525 at global routing
      - 19,500 cells after the tree, 59.9% utilization
+   * - backend-4
+     - a9e0e52 (frozen RTL), clean checkout on a new build machine
+     - synthesis to global routing at eleven threads (2 h 18 min), detailed routing at twelve stopped in its second iteration
+     - -6.0 placed, -49.9 after the tree, -73.9 at global routing
+     - -0.09, -2.09, -7.23
+     - +4.6, +2.1
+     - none
+     - 42,733 after the first iteration (93 min, 45.8 GB peak)
+     - 131,287 components in the router
+     - \-
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes

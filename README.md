@@ -9,10 +9,13 @@ thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
 **The block is not signed off.** The RTL is frozen at commit `0287413`.
-It places at -6.0 ps at SS and reaches global routing at -73.9 ps. Detailed
-routing was tried on the RTL before the freeze and stopped in its first
-iteration when its memory reached 38.5 GB. Fill, GDS, the hand-off views
-and the full sign-off run are not reached yet.
+It places at -6.0 ps at SS and reaches global routing at -73.9 ps. Run
+`backend-4` rebuilt it from a clean checkout on a new build machine with the
+same figures, and its detailed route was stopped in its second iteration:
+the first took 93 minutes and left 42,733 violations, over half on M2, at a
+peak of 45.8 GB. Fill, GDS, the hand-off views and the full sign-off run are
+not reached yet.
+
 
 ![Placement of the frozen RTL, run place-4](runs/img/placed.png)
 
@@ -50,10 +53,10 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Per-stage slack after the clock tree | every stage positive, arithmetic <= 235 ps to spare | 5 stages negative by 8.9 to 33.2 ps, none above 235 ps (open) | `backend-3` | `0287413` |
 | Clock insertion and skew at the registers | recorded | `clk` 270 to 442 ps over 22,988 sinks (spread 172.1 ps) | `backend-3` | `0287413` |
 | SLVT share | <= 28% | 10.0% of 121,492 cells | `backend-3` | `0287413` |
-| Setup at SS at global routing | no negative slack | -73.9 ps, TNS -7.23 ns after repair and the last incremental route | `backend-3` | `0287413` |
-| Hold after repair | no negative slack | +2.1 ps at global routing, both corners | `backend-3` | `0287413` |
+| Setup at SS at global routing | no negative slack | -73.9 ps, TNS -7.23 ns after repair and the last incremental route | `backend-3`, `backend-4` | `0287413`, `a9e0e52` |
+| Hold after repair | no negative slack | +2.1 ps at global routing, both corners | `backend-3`, `backend-4` | `0287413`, `a9e0e52` |
 | Global-route overflow | none | none | `backend-3` | `0287413` |
-| Detailed routing | no violations | stopped at 60% of the first iteration with 18,316 violations (38.5 GB) | `backend-2` | `12d4ba0` |
+| Detailed routing | no violations | stopped in its second iteration: the first took 93 minutes and left 42,733 violations, over half on M2, at a peak of 45.8 GB | `backend-4` | `a9e0e52` |
 | Routed timing, DRC, LVS, IR drop | sign-off | not reached | | |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
@@ -83,17 +86,25 @@ Closed in this version:
 
 Open:
 
-- No routed database exists. Run `backend-3` took the frozen RTL through
-  cloning, the clock tree and global routing (`runs/backend-3.rst`). Run
-  `backend-2`, on the RTL before the freeze, went on into detailed routing,
-  which at twelve threads had 18,316 violations at 60% of its first
-  iteration and 38.5 GB of memory when it was stopped
-  (`runs/backend-2.rst`). Fill, GDS, the hand-off views, `make signoff`
-  from a clean checkout and `runs/signoff.csv` are not reached.
-- Setup at SS is -73.9 ps at global routing in `backend-3`. The worst paths
-  leave the dense ring SRAMs, whose outputs drive long unbuffered wires to
-  the window logic, and the argmin stage `dm_s7`, which is also the worst
-  stage after the tree.
+- No routed database exists. Run `backend-4` took the frozen RTL from a
+  clean checkout through global routing in 2 hours 18 minutes at eleven
+  threads, with every figure of runs `place-4` and `backend-3`, and its
+  detailed route at twelve threads was stopped in its second iteration: the
+  first took 93 minutes and left 42,733 violations, over half on M2, at a
+  peak of 45.8 GB (`runs/backend-4.rst`). The router needs about 11 minutes
+  for pin access and an hour and a half for its first iteration, so a clean-checkout
+  `make signoff` takes longer than any run made so far. The ECO stage, fill,
+  GDS, the hand-off views, `make signoff` and `runs/signoff.csv` are not
+  reached.
+
+- Setup at SS is -73.9 ps at global routing in `backend-3` and `backend-4`.
+  The stock global route detours critical nets: the worst one, behind the
+  dense ring SRAM `ring_dense1`, is 343.7 um long for loads within 48 x 18
+  um. With `global_route -resistance_aware` the same database read -67.4 ps
+  before any repair instead of -267.7 ps, but the stage with that option
+  stopped in its incremental route with GRT-0183, a known fault of this
+  OpenROAD version. Routing in full after each repair in that mode is the
+  next change to the global-route stage, judged at global routing.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
 - One mutant survives: a line-buffer SRAM enable held high, which changes
@@ -131,6 +142,8 @@ Open:
 | `make place` | Synthesis and the Tcl stages through detailed placement, with a report and a picture |
 | `make views` | Every stage to the routed, filled layout, its GDS and the hand-off views in `build/flow/views` |
 | `make signoff` | `make views`, then `signoff run signoff/pumori_sde.toml` and the own checks |
+| `make flow-image` | A picture of the routed layout from the final GDS, in `build/flow/6_final.png` |
+| `make views FILL_SOURCE=5_2_route` | `make views` with fill taken from the detailed route, without the ECO stage |
 | `make own DB=...` | The own checks on a database: scan shift, four-state simulation, matcher fanout, per-stage slack, SLVT share, physical figures, and each check's failing input |
 
 `build/` holds every built file and is never committed. Each flow stage
