@@ -8,6 +8,33 @@ import klayout.db as db
 import klayout.lay as lay
 
 
+def save_picture(picture, png_path, styles, width, height):
+    """Render a flat picture layout to PNG, styling each layer by its number.
+
+    styles maps a layer number to its colour and dither pattern.
+    """
+    picture_path = os.path.splitext(png_path)[0] + ".oas"
+    picture.write(picture_path)
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.load_layout(picture_path, True)
+    view.max_hier()
+    view.add_missing_layers()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        node = layer.current()
+        color, dither = styles[node.source_layer]
+        node.fill_color = color
+        node.frame_color = color
+        node.dither_pattern = dither
+        view.set_layer_properties(layer, node)
+        layer.next()
+    view.zoom_fit()
+    view.save_image(png_path, width, height)
+
+
 def main():
     def_path, png_path = sys.argv[1], sys.argv[2]
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -42,30 +69,10 @@ def main():
         if source is not None:
             for shape in top.shapes(source).each():
                 canvas.shapes(layers[kind]).insert(shape.bbox().enlarged(400))
-    picture_path = os.path.splitext(png_path)[0] + ".oas"
-    picture.write(picture_path)
-
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("cell-box-visible", "false")
-    view.load_layout(picture_path, True)
-    view.max_hier()
-    view.add_missing_layers()
-    styles = {index: (name, color) for index, (name, color) in enumerate(colors.items(), start=1)}
-    layer = view.begin_layers()
-    while not layer.at_end():
-        node = layer.current()
-        name, color = styles[node.source_layer]
-        node.fill_color = color
-        node.frame_color = color
-        node.dither_pattern = 1 if name == "die" else 0 if name in ("srams", "pins") else 2
-        view.set_layer_properties(layer, node)
-        layer.next()
-    view.zoom_fit()
-    view.save_image(png_path, 1200, 800)
+    dithers = {"die": 1, "srams": 0, "pins": 0}
+    styles = {index: (color, dithers.get(name, 2)) for index, (name, color) in enumerate(colors.items(), start=1)}
+    save_picture(picture, png_path, styles, 1200, 800)
     print(f"layout_image: wrote {png_path}")
-
 
 if __name__ == "__main__":
     main()

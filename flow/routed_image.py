@@ -4,7 +4,8 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from layout_image import save_picture
 
 # Routing layers of the kit's GDS map, lowest first, with their colours
 METALS = [("M2", 20, 0xb0b0b0), ("M3", 30, 0x7fb07f), ("M4", 40, 0x6fa0e0), ("M5", 50, 0xe0a040),
@@ -51,32 +52,11 @@ def main():
     if shapes == 0 or macros == 0:
         fail(f"found {shapes} wire shapes and {macros} SRAMs at the top")
     print(f"routed_image: {shapes} wire shapes, {macros} SRAMs")
-    picture_path = os.path.splitext(png_path)[0] + ".oas"
-    picture.write(picture_path)
-
-    # Draw the SRAMs under the metals, upper metals on top
-    colors = {1: SRAM_COLOR, 2: 0x000000}
-    colors.update({number: color for _, number, color in METALS})
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("cell-box-visible", "false")
-    view.load_layout(picture_path, True)
-    view.max_hier()
-    view.add_missing_layers()
-    layer = view.begin_layers()
-    while not layer.at_end():
-        node = layer.current()
-        color = colors[node.source_layer]
-        node.fill_color = color
-        node.frame_color = color
-        node.dither_pattern = 1 if node.source_layer == 2 else 0
-        view.set_layer_properties(layer, node)
-        layer.next()
-    view.zoom_fit()
-    view.save_image(png_path, 1600, 1000)
+    # Draw the SRAMs and the die edge with the metals
+    styles = {1: (SRAM_COLOR, 0), 2: (0x000000, 1)}
+    styles.update({number: (color, 0) for _, number, color in METALS})
+    save_picture(picture, png_path, styles, 1600, 1000)
     print(f"routed_image: wrote {png_path}")
-
 
 if __name__ == "__main__":
     main()

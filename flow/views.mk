@@ -33,7 +33,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/6_gds.sha
 		| tee $(FLOW_DIR)/logs/6_gds.log
 
 # Picture of the routed layout
-$(FLOW_DIR)/stamps/6_image.sha: $(FLOW_DIR)/6_final.gds flow/routed_image.py FORCE
+$(FLOW_DIR)/stamps/6_image.sha: $(FLOW_DIR)/6_final.gds flow/routed_image.py flow/layout_image.py FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/stamps/6_image.sha
