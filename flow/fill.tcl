@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 # Start from the routed database that the build names (views.mk)
-set source 5_3_eco
+set source 5_2_route
 if {[info exists ::env(FILL_SOURCE)]} {
   set source $::env(FILL_SOURCE)
 }
