@@ -5,13 +5,18 @@ source [file join [file dirname [info script]] own_setup.tcl]
 
 
 # Sum the areas
+# Filler and decap cells (class CORE SPACER) fill the rows after routing, so
+# they are summed apart and left out of the utilization.
 set cell_area 0.0
 set macro_area 0.0
+set fill_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    set fill_area [expr {$fill_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -26,8 +31,8 @@ if {$core_area <= 0 || $cell_area <= 0} {
 
 puts [format "physical_figures: core %.2f x %.2f um, aspect %.3f (specification 1.6)" \
   $core_width $core_height [expr {$core_width / $core_height}]]
-puts [format "physical_figures: standard cells %.1f um2, macros %.1f um2, core %.1f um2" \
-  $cell_area $macro_area $core_area]
+puts [format "physical_figures: standard cells %.1f um2, macros %.1f um2, filler and decap %.1f um2, core %.1f um2" \
+  $cell_area $macro_area $fill_area $core_area]
 puts [format "physical_figures: utilization %.1f%% (cells and macros over the core; specification 53%% at the floorplan)" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "physical_figures: cell density %.1f%% (cells over the core less the macros)" \

@@ -134,8 +134,9 @@ module pumori_sde_tb;
   assert property (@(posedge apb_pclk) disable iff (!apb_armed) apb_closed |-> !apb_pready)
     else fail("apb_pready high while the APB reset holds it closed");
 
-  assert property (@(posedge clk) disable iff (!core_armed) scan_out == 16'h0000)
-    else fail("scan_out is not tied low");
+  // scan_out is left unchecked: the RTL ties it low, and in the stitched
+  // netlist it shows each chain's last flip-flop, a value that the
+  // specification leaves open while scan_en is low (interface, Test ports).
 
   // Bench state
   config_history   history = new();
