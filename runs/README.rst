@@ -178,6 +178,16 @@ the run's own reports at SS unless a column says otherwise.
      - 42,733 after the first iteration (93 min, 45.8 GB peak)
      - 131,287 components in the router
      - \-
+   * - backend-5
+     - 943c3a0 (frozen RTL), databases of backend-4 to global routing
+     - detailed routing stopped after its first iteration on purpose, fill, GDS, views, whole sign-off run with ``--record``
+     - -73.9 at global routing, -100.4 routed
+     - -7.23, -8.54
+     - +2.1 at global routing; -0.7 TT, -5.5 FF routed
+     - none
+     - 42,733 after the first iteration (96 min, 45.8 GB peak)
+     - 123,529 without fill
+     - 19,731 cells, 60.2% utilization with the macros
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes

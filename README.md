@@ -10,16 +10,22 @@ clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
 **The block is not signed off.** The RTL is frozen at commit `0287413`.
 It places at -6.0 ps at SS and reaches global routing at -73.9 ps. Run
-`backend-4` rebuilt it from a clean checkout on a new build machine with the
-same figures, and its detailed route was stopped in its second iteration:
-the first took 93 minutes and left 42,733 violations, over half on M2, at a
-peak of 45.8 GB. Fill, GDS, the hand-off views and the full sign-off run are
-not reached yet.
+`backend-5` (commit `943c3a0`, on the databases that run `backend-4` built
+from a clean checkout) took it to a routed, filled GDS, the hand-off views
+and the first whole `signoff run`, with detailed routing stopped on purpose
+after its first iteration: the layout still has 42,733 router violations,
+and timing on it is -100.4 ps at SS. The verdict and every miss are in
+`signoff/pending` and `runs/backend-5.rst`.
 
+![Routed layout of the first pass, run backend-5](runs/img/routed.png)
+
+The picture shows run `backend-5` from its GDS: signal wires on M2 to M7
+over the logic, the M7 straps and the M8 and M9 mesh, and the SRAMs without
+signal wires (the kit ships no layout for them).
 
 ![Placement of the frozen RTL, run place-4](runs/img/placed.png)
 
-The picture shows run `place-4` after detailed placement: line buffers and
+The placement picture shows run `place-4` after detailed placement: line buffers and
 support rings in the north row facing across their channels, the grid store
 below them, the dense rings and the plane store in the south-east, stream
 pins on the south edge and APB, clock, reset and test pins on the west edge.
@@ -48,16 +54,24 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Floorplan and scan check | pass | PASS: fixed outline, aspect 1.60, 53.1% at floorplan, 16 chains | `place-4` | `11361c4` |
 | Placed WNS at SS, `func` | >= -47 ps | -6.0 ps, TNS -0.09 ns | `place-4` | `0287413` |
 | Per-stage slack before layout | every stage positive, arithmetic <= 235 ps to spare | PASS, 56.0 to 232.3 ps | `place-4` | `0287413` |
-| Matcher register fanout | <= 24 loads | PASS after placement, worst 24 | `place-4` | `0287413` |
+| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-5` | `943c3a0` |
 | Setup at SS after the clock tree | no negative slack | -49.9 ps, TNS -2.09 ns (placement estimates) | `backend-3` | `0287413` |
 | Per-stage slack after the clock tree | every stage positive, arithmetic <= 235 ps to spare | 5 stages negative by 8.9 to 33.2 ps, none above 235 ps (open) | `backend-3` | `0287413` |
-| Clock insertion and skew at the registers | recorded | `clk` 270 to 442 ps over 22,988 sinks (spread 172.1 ps) | `backend-3` | `0287413` |
-| SLVT share | <= 28% | 10.0% of 121,492 cells | `backend-3` | `0287413` |
+| Clock insertion and skew at the registers | recorded | `clk` 383 to 628 ps over 22,988 sinks (spread 245.0 ps) on the extracted first-pass route; `pclk` 131 to 145 ps | `backend-5` | `943c3a0` |
+| SLVT share | <= 28% | 10.93% of 123,529 cells | `backend-5` | `943c3a0` |
 | Setup at SS at global routing | no negative slack | -73.9 ps, TNS -7.23 ns after repair and the last incremental route | `backend-3`, `backend-4` | `0287413`, `a9e0e52` |
 | Hold after repair | no negative slack | +2.1 ps at global routing, both corners | `backend-3`, `backend-4` | `0287413`, `a9e0e52` |
 | Global-route overflow | none | none | `backend-3` | `0287413` |
-| Detailed routing | no violations | stopped in its second iteration: the first took 93 minutes and left 42,733 violations, over half on M2, at a peak of 45.8 GB | `backend-4` | `a9e0e52` |
-| Routed timing, DRC, LVS, IR drop | sign-off | not reached | | |
+| Detailed routing | no violations | stopped on purpose after its first iteration: 42,733 violations, over half on M2 (96 minutes, 45.8 GB peak) (open) | `backend-5` | `943c3a0` |
+| Setup at SS, routed | no negative slack | -100.4 ps, 325 endpoints, 8.54 ns in all (open) | `backend-5` | `943c3a0` |
+| Hold, routed | no negative slack | -0.7 ps at TT, -5.5 ps at FF (87 endpoints) (open) | `backend-5` | `943c3a0` |
+| Per-stage slack, routed | every stage positive | 7 stages negative, worst `dm_s6` -100.4 ps (open) | `backend-5` | `943c3a0` |
+| Utilization of the final database | recorded | 60.2% of the core, cells and macros, fill left out | `backend-5` | `686ea91` script on the `943c3a0` database |
+| Final netlist against the synthesized one | proved equal | PASS | `backend-5` | `943c3a0` |
+| Final netlist against the RTL | proved equal | 68 registers differ, 7,356 unmatched (open) | `backend-5` | `943c3a0` |
+| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-5` | `943c3a0` |
+| DRC, LVS, electrical, clocks | sign-off | open: shorts and spacing where the route is unfinished, slew and port skew; see `signoff/pending` | `backend-5` | `943c3a0` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, every outright failure a stale row of `signoff/pending` that now passes; the list is renewed from the run and the run was not repeated (open) | `backend-5` | `943c3a0` |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
 is the frozen RTL and whose bench has the scenes added after the freeze. The
@@ -83,28 +97,38 @@ Closed in this version:
   `runs/place-4.rst`).
 - Back-end stages to GDS and the hand-off views (`flow/`), and the project's
   own checks (`scripts/own.mk`), each shown failing on a bad input.
+- A first pass of the full design to a routed, filled GDS with its views,
+  and a whole sign-off run with `--record` on it (run `backend-5`, with the
+  route unfinished on purpose): equivalence of the final and synthesized
+  netlists, crossings, structure, placement, grid, macros, constraints and
+  mutants pass there.
 
 Open:
 
-- No routed database exists. Run `backend-4` took the frozen RTL from a
-  clean checkout through global routing in 2 hours 18 minutes at eleven
-  threads, with every figure of runs `place-4` and `backend-3`, and its
-  detailed route at twelve threads was stopped in its second iteration: the
-  first took 93 minutes and left 42,733 violations, over half on M2, at a
-  peak of 45.8 GB (`runs/backend-4.rst`). The router needs about 11 minutes
-  for pin access and an hour and a half for its first iteration, so a clean-checkout
-  `make signoff` takes longer than any run made so far. The ECO stage, fill,
-  GDS, the hand-off views, `make signoff` and `runs/signoff.csv` are not
-  reached.
-
-- Setup at SS is -73.9 ps at global routing in `backend-3` and `backend-4`.
-  The stock global route detours critical nets: the worst one, behind the
-  dense ring SRAM `ring_dense1`, is 343.7 um long for loads within 48 x 18
-  um. With `global_route -resistance_aware` the same database read -67.4 ps
-  before any repair instead of -267.7 ps, but the stage with that option
-  stopped in its incremental route with GRT-0183, a known fault of this
-  OpenROAD version. Routing in full after each repair in that mode is the
-  next change to the global-route stage, judged at global routing.
+- The route is unfinished. Run `backend-5` stopped detailed routing after
+  its first iteration on purpose (`flow/route.tcl`), since that iteration
+  alone takes 96 minutes at twelve threads and 45.8 GB; its 42,733
+  violations gather in the south half between x = 100 and 220 um, west of
+  the dense ring SRAMs and along the stream pins (`runs/backend-5.rst`).
+  The shorts, spacing and slew misses of sign-off follow from it. The full
+  search and repair, and the ECO stage, which is built but has never run on
+  a routed database, are the next pass's. The stages to global routing were
+  built from a clean checkout in run `backend-4`; `make signoff` has not yet
+  run from a clean checkout in one go (about five hours).
+- Setup at SS is -100.4 ps on the first-pass route and -73.9 ps at global
+  routing. The stock global route detours critical nets behind the dense
+  ring SRAMs. `global_route -resistance_aware` removes the detours (-67.4 ps
+  before any repair), but this OpenROAD build stops with GRT-0183 in its
+  incremental maze route, which the resizer also uses for every repair on
+  global-routing parasitics, so the mode is not in the flow.
+- The final netlist is proved equal to the synthesized one, but the
+  command's comparison with the RTL finds 68 registers that differ and
+  leaves 7,356 unmatched; the gate-level bench runs of the final netlist
+  passed when run by hand with the corrected bench. The cause is not yet
+  found.
+- Every gate-level run of the final netlist in run `backend-5` stopped on
+  the bench's tie-low check of `scan_out`, which the specification asks of
+  the RTL only; the check is out of the bench since commit `686ea91`.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
 - One mutant survives: a line-buffer SRAM enable held high, which changes
@@ -119,8 +143,9 @@ Open:
   Under random start values the RTL's assertions can fire at 0 ns, before
   the reset synchronizers have filled; the bench runs and gate simulation
   are not affected.
-- The own checks have not run on a routed database; the rows in
-  `signoff/pending` give their last figures.
+- The own checks ran on the final database of run `backend-5`: scan
+  shift, four-state reset, fanout and SLVT share pass, and the per-stage
+  slack table fails with seven stages negative on the unfinished route.
 - Known weaknesses of the flow and scripts: the scan enable reaches the
   flops through the buffer chains that repair builds, not a planned tree;
   the cloning stage counts loads through buffers and inverters while the
