@@ -209,3 +209,21 @@ What the next pass changes
   resistance-aware mode, whose incremental route this OpenROAD build
   cannot run.
 - The register correspondence of the ``rtl`` comparison.
+
+Gate-level, power and IR rerun
+------------------------------
+
+``signoff run signoff/pumori_sde.toml --only gatesim,power,ir`` ran again
+on the same databases at commit ``686ea91``, with the corrected bench:
+
+- gatesim: every run passes on the synthesized and the final netlist, from
+  three random starts and from all ones.
+- power: 86.57 mW at SS on the workload run (macros 43.76, clock 13.02,
+  leakage 3.19 mW), with 100% of 442,298 pins annotated.
+- IR drop: 0.79% on VDD and 2.11% on VSS (13.3 mV), at most 3%, static,
+  with the supplies ideal at the 15 M9 pin shapes of each net.
+
+Its verdict was ``SIGNOFF FAIL`` only on the three pending rows that no
+longer failed, which are now taken out of ``signoff/pending``.
+``runs/signoff.csv`` comes from the whole run, before the correction, and
+so holds no power figure.

@@ -70,6 +70,8 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Final netlist against the synthesized one | proved equal | PASS | `backend-5` | `943c3a0` |
 | Final netlist against the RTL | proved equal | 68 registers differ, 7,356 unmatched (open) | `backend-5` | `943c3a0` |
 | Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-5` | `943c3a0` |
+| Gate-level runs, both netlists | every run passes | PASS after the bench correction | `backend-5` rerun | `686ea91` |
+| Power and IR drop at SS | recorded, drop <= 3% | 86.57 mW; 2.11% (13.3 mV) | `backend-5` rerun | `686ea91` |
 | DRC, LVS, electrical, clocks | sign-off | open: shorts and spacing where the route is unfinished, slew and port skew; see `signoff/pending` | `backend-5` | `943c3a0` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, every outright failure a stale row of `signoff/pending` that now passes; the list is renewed from the run and the run was not repeated (open) | `backend-5` | `943c3a0` |
 
@@ -124,11 +126,13 @@ Open:
 - The final netlist is proved equal to the synthesized one, but the
   command's comparison with the RTL finds 68 registers that differ and
   leaves 7,356 unmatched; the gate-level bench runs of the final netlist
-  passed when run by hand with the corrected bench. The cause is not yet
-  found.
-- Every gate-level run of the final netlist in run `backend-5` stopped on
-  the bench's tie-low check of `scan_out`, which the specification asks of
-  the RTL only; the check is out of the bench since commit `686ea91`.
+  pass with the corrected bench. The cause is not yet found.
+- Every gate-level run of the final netlist in the whole run of
+  `backend-5` stopped on the bench's tie-low check of `scan_out`, which the
+  specification asks of the RTL only. The check is out of the bench since
+  commit `686ea91`; a rerun of gatesim, power and IR at that commit passes
+  all three (86.57 mW, 2.11% drop), but `runs/signoff.csv` comes from the
+  whole run and holds no power figure.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
 - One mutant survives: a line-buffer SRAM enable held high, which changes
