@@ -1,11 +1,12 @@
 # Pumori-SDE filler cells
 
 source [file join [file dirname [info script]] setup.tcl]
-# Start from the routed database that the build names (views.mk)
-set source 5_2_route
-if {[info exists ::env(FILL_SOURCE)]} {
-  set source $::env(FILL_SOURCE)
+# Start from the routed database that the build names: views.mk holds the
+# default and exports it
+if {![info exists ::env(FILL_SOURCE)]} {
+  stage_fail "FILL_SOURCE is not set; run the stage through make"
 }
+set source $::env(FILL_SOURCE)
 if {$source ni {5_2_route 5_3_eco}} {
   stage_fail "FILL_SOURCE must be 5_2_route or 5_3_eco, not $source"
 }

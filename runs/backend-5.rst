@@ -44,10 +44,19 @@ pin access and track assignment in 13 minutes, iteration 0 in 96 minutes
 (17 h 37 min of CPU time), 42,733 violations, 1,034.6 mm of wire, 1.42
 million vias, and a peak of 45.8 GB. No antenna violation was found (the
 kit's LEFs carry no antenna rules). The stage wrote ``5_2_route.odb`` with
-every net routed.
+every net routed::
+
+    [INFO DRT-0199]   Number of violations = 42733.
+    [INFO DRT-0267] cpu time = 17:37:27, elapsed time = 01:35:53, memory = 42967.76 (MB), peak = 45818.82 (MB)
+    flow: 42733 routing violations
+    flow: wrote 5_2_route.odb
+
+The end iteration was read from the router on the platform's small ``gcd``
+example before the run: ``-droute_end_iter 1`` ran iterations 0 and 1
+(63, then 9 violations), and ``-droute_end_iter 0`` ran iteration 0 alone.
 
 ``flow/drc_map.py`` reads the router's report, which lists 34,027 markers
-(the router's count of 42,733 includes markers that the report merges).
+against the router's count of 42,733; the difference was not traced.
 By layer, M2 holds 18,147, M3 8,433 and M4 4,659; the largest kinds are
 M2 end-of-line keep-out (7,704), M2 recheck (4,948), M3 recheck (3,427) and
 M2 shorts (2,838). In 20 um bins of the core, north row first (x to the
@@ -123,8 +132,9 @@ dm_s7    arithmetic  -57.0      sm_s4    arithmetic  14.6
                                 sm_s5    arithmetic  10.7
 =======  ==========  =========  =======  ==========  =========
 
-The worst, ``dm_s6``, starts at the dense ring SRAM ``ring_dense1``'s read
-data, the same path that global routing detoured (run ``backend-4``).
+The worst, ``dm_s6``, starts at the read data of the dense ring SRAM
+``ring_dense1``, behind which global routing detoured a net of run
+``backend-4``; whether this path's net is detoured too was not read.
 
 Sign-off run
 ------------
@@ -136,7 +146,9 @@ route that now passes (equivalence, structure, crossings, placement,
 macros, grid, antenna, corners, parasitics, constraints, exceptions and
 the record row). ``signoff/pending`` is renewed from this run, so that
 those rows are gone and each miss below has its row. The run was not
-repeated with the renewed list.
+repeated with the renewed list. Its last line::
+
+    SIGNOFF FAIL pumori_sde (not signed off): 8 passed; failed: equiv, structure, crossings, placement, macros, grid, antenna, corners, parasitics, sdc, constrained, exceptions, record; open: gatesim, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels
 
 =============  ==============================================================
 Group          Result in run ``backend-5``
@@ -166,8 +178,8 @@ rtl            68 registers and 6 plane-store address inputs differ, 162
                undecided, 7,356 registers unmatched
 routing        4 of 42: corner spacing, cut shorts and the other rules where
                the route is unfinished
-drc            3 of 21 on 139 of 693 windows: spacing, bend and corner rules
-               on M2 to M7 and V1
+drc            3 of 21 on 139 of 693 windows: 18 spacing, bend, width and
+               corner rules on M2 to M7 and V1, V3 to V6
 lvs            2,479 shorts between nets, supplies included
 electrical     517 pins over the slew limit at SS, worst 2.07 ns; one output
                at 23.13 fF of 23.04
@@ -176,6 +188,10 @@ slack          setup at SS -100.4 ps (325 endpoints, 8.54 ns in all); hold
 clocks         port-register skew of ``clk`` 104 ps at SS (limit 47 ps);
                clock slew 268 ps at TT on 27 pins
 =============  ==============================================================
+
+Many of the deck's markers on M4 to V6 lie near x = 191.5 um (M4 bends
+at 191.41, 68.57; V4 spacing at 191.51, 72.91; V3 width at 191.49, 12.43).
+Why they line up there was not read.
 
 The bench's ``scan_out`` check asked of the final netlist what the
 specification asks of the RTL alone: in the stitched netlist each bit
@@ -224,6 +240,7 @@ on the same databases at commit ``686ea91``, with the corrected bench:
   with the supplies ideal at the 15 M9 pin shapes of each net.
 
 Its verdict was ``SIGNOFF FAIL`` only on the three pending rows that no
-longer failed, which are now taken out of ``signoff/pending``.
+longer failed (``fail pending/*: nothing fails under the pending row
+pumori_sde:gatesim: remove the row``, and the same for power and ir), which are now taken out of ``signoff/pending``.
 ``runs/signoff.csv`` comes from the whole run, before the correction, and
 so holds no power figure.

@@ -112,7 +112,7 @@ Open:
   alone takes 96 minutes at twelve threads and 45.8 GB; its 42,733
   violations gather in the south half between x = 100 and 220 um, west of
   the dense ring SRAMs and along the stream pins (`runs/backend-5.rst`).
-  The shorts, spacing and slew misses of sign-off follow from it. The full
+  Sign-off's shorts, spacing and slew misses are measured on that route. The full
   search and repair, and the ECO stage, which is built but has never run on
   a routed database, are the next pass's. The stages to global routing were
   built from a clean checkout in run `backend-4`; `make signoff` has not yet
