@@ -208,3 +208,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - ci-6
+     - e6fe6f5
+     - ``.ci/run`` on a fresh clone with an empty HOME, 53 minutes, after the bench's ``scan_out`` change; mutants 29 of 30 and 20 of 20, coverage 99.6% and 99.4%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

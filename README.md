@@ -47,7 +47,7 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Plane read to output beat | <= 18 cycles | 10 cycles, asserted in every run | `rtl-5` | `edb6e46` |
 | Extra-stage fault caught | the bench fails | caught by the latency assertion | `rtl-5` | `edb6e46` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `rtl-5` | `edb6e46` |
-| Mutants | 85% over all, 70% in control logic | 29 of 30, 20 of 20 | `ci-4` | `dd60093` |
+| Mutants | 85% over all, 70% in control logic | 29 of 30, 20 of 20 | `ci-6` | `e6fe6f5` |
 | Placed cells | about 50,000 | 109,317 at `DENSE_LANES` = 6 (open) | `place-4` | `0287413` |
 | `DENSE_LANES` | 6 to 10 | 6 | `stage-slack-lanes` | `4e6a25c` |
 | Early sign-off (constraints, taps) | pass | PASS on the stitched database | `place-4` | `0287413` |
