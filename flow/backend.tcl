@@ -11,11 +11,7 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set trunk_buffers 4
 set hold_margin 5
 
-# Routing
-set min_routing_layer M2
-set min_clock_layer M4
-set routing_adjustment 0.25
-set m2_adjustment 0.45
+# Detailed routing
 set route_iterations 64
 
 # Read both corners from the clock tree on, so that hold is repaired at the
@@ -40,6 +36,7 @@ proc read_corner_views {} {
 proc read_corner_stage {name} {
   stage_note "reading $name.odb"
   read_db $::flow_dir/$name.odb
+  pad_cells
   read_corner_views
   read_constraints $::constraints_dir/pumori_sde_flow.sdc
   source $::kit_dir/setRC.tcl

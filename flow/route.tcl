@@ -7,18 +7,12 @@ if {![grt::have_routes]} {
   stage_fail "5_1_grt.odb holds no global routes"
 }
 
-# Route on the global routing layers
-# The first full pass ends the detailed route after its first iteration
-# (iteration 0), so that the pass reaches fill, GDS and sign-off within one
-# working session: in run backend-4 that iteration alone took 93 minutes at
-# 12 threads and the run peaked at 45.8 GB of the machine's 47 GB. The
-# violations that it leaves are counted in the stage's report and listed in
-# signoff/pending. The full search and repair ($route_iterations iterations)
-# is the next pass's.
-set first_pass_end_iteration 0
+# Route on the global routing layers, with the router's full search and repair
+# Run backend-5 ended after iteration 0 to reach GDS in one working session;
+# this stage now runs every iteration.
 set_routing_layers -signal $min_routing_layer-$max_signal_layer
 set_routing_layers -clock $min_clock_layer-$max_signal_layer
-detailed_route -droute_end_iter $first_pass_end_iteration -verbose 1 -output_drc $::flow_dir/5_2_route_drc.rpt
+detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $::flow_dir/5_2_route_drc.rpt
 
 # Check the wires
 if {[check_antennas]} {

@@ -28,7 +28,10 @@ set macro_plan {
 set line_buffers {lb_left0 lb_left1 lb_right0 lb_right1}
 set pin_channel 20.0
 set back_gap 5.4
-set dense_channel 40.0
+# The dense fetch and all six lanes sit between the two dense ring banks. With
+# a 40 um channel they spilled west of ring_dense0, whose read data then ran
+# round its south edge, the worst bin of the first detailed route (run backend-5).
+set dense_channel 80.0
 set prior_channel 20.0
 set south_strip 17.28
 set grid_drop 8.64
@@ -49,6 +52,13 @@ set pin_edge_margin 4.0
 set min_signal_layer M1
 set max_signal_layer M7
 
+# Routing
+# Global placement reads the same layer settings for its congestion estimate.
+set min_routing_layer M2
+set min_clock_layer M4
+set routing_adjustment 0.25
+set m2_adjustment 0.45
+
 # Power grid
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
@@ -59,7 +69,12 @@ set mesh_pitch 21.6
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
-set place_density 0.60
+# Run backend-5 placed 55 to 65% of a bin's area in cells through the south
+# half, at a target of 0.60, while the core holds 43% in all; detailed routing
+# left 42,733 violations there. A lower target, padding and routability-driven
+# placement spread the cells over the free area.
+set place_density 0.55
+set cell_padding 1
 set setup_margin 0
 
 # Register cloning, ahead of placement repair and again after the clock gate split

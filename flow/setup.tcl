@@ -38,6 +38,11 @@ proc read_views {} {
   }
 }
 
+# Keep a free site beside every cell in each legalization, for pin access on M2
+proc pad_cells {} {
+  set_placement_padding -global -left $::cell_padding -right $::cell_padding
+}
+
 proc read_constraints {sdc} {
   stage_note "reading [file tail $sdc]"
   utl::teeStringBegin
@@ -51,6 +56,7 @@ proc read_constraints {sdc} {
 proc read_stage {name} {
   stage_note "reading $name.odb"
   read_db $::flow_dir/$name.odb
+  pad_cells
   read_views
   read_constraints $::constraints_dir/pumori_sde_flow.sdc
   source $::kit_dir/setRC.tcl
