@@ -11,9 +11,6 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set trunk_buffers 4
 set hold_margin 5
 
-# Detailed routing
-set route_iterations 64
-
 # Read both corners from the clock tree on, so that hold is repaired at the
 # fast corner while setup is repaired at the slow one.
 proc read_corner_views {} {

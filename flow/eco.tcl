@@ -71,7 +71,8 @@ dict for {name pins} [net_signatures $block] {
 }
 stage_note "$unrouted nets to route again"
 
-# Route the changed nets
+# Route the changed nets, up to the router's default of 64 iterations
+set route_iterations 64
 # Nets that kept their wires are routed again only where the changed ones need room.
 if {$unrouted > 0} {
   set_routing_layers -signal $min_routing_layer-$max_signal_layer

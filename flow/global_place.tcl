@@ -12,9 +12,12 @@ set_global_routing_layer_adjustment M2 $m2_adjustment
 # Reweight the nets once, at 30% overflow, and keep the resizes virtual. Each round
 # rebuffers the whole netlist and took over 20 minutes at 120,000 cells, and the
 # repair stage after stitching does that work for good.
-# Routability-driven mode inflates cells where the estimated routes crowd.
+# Routability-driven mode is left out: in run backend-6 it estimated a
+# weighted congestion of 1.195, reverted its inflation and kept the plain
+# placement, for 22 more minutes. The lower target and the padding spread
+# the cells instead.
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
-  -keep_resize_below_overflow 0 -density $place_density -routability_driven \
+  -keep_resize_below_overflow 0 -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
 global_connect
 estimate_parasitics -placement
