@@ -119,12 +119,17 @@ proc place_at {inst group} {
   $inst setPlacementStatus PLACED
 }
 
-proc unique_name {base} {
+# Name a copy after its register
+# The copy number goes inside Yosys's cell type suffix (reg$_DFF_P_CLONE1_), so
+# that the copy still reads as its register. Copies named reg$_DFF_P__clone1
+# found no RTL partner in the rtl check of run backend-5.
+proc copy_name {name} {
+  regsub {CLONE[0-9]+_$} $name {} stem
   set index 1
-  while {[[ord::get_db_block] findInst "$base$index"] ne "NULL"} {
+  while {[[ord::get_db_block] findInst "${stem}CLONE${index}_"] ne "NULL"} {
     incr index
   }
-  return "$base$index"
+  return "${stem}CLONE${index}_"
 }
 
 # Clone until no matcher register is above the load limit
@@ -215,7 +220,7 @@ proc clone_heavy_registers {max_loads rounds inverter_name} {
       foreach item [lrange $groups 1 end] {
         lassign $item parity group
         incr index
-        set copy [copy_register $inst [unique_name "${name}_clone"]]
+        set copy [copy_register $inst [copy_name $name]]
         set copy_net [odb::dbNet_create $block "[$copy getName]_output"]
         [$copy findITerm QN] connect $copy_net
         [$copy findITerm SI] connect $copy_net

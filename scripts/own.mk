@@ -61,7 +61,7 @@ own-scan-fails:
 	$(call own_bad_db,scan_cut_chain,scan_cut.odb)
 	$(call own_expect_failure,own-scan,DB=$(own_bad)/scan_cut.odb OWN_DIR=$(own_bad),chain +5: .*BROKEN)
 	$(call own_bad_db,scan_moved_copy,scan_copy.odb)
-	$(call own_expect_failure,own-scan,DB=$(own_bad)/scan_copy.odb OWN_DIR=$(own_bad),VIOLATION .*_clone[0-9]+ is in no chain and copies no chained flop)
+	$(call own_expect_failure,own-scan,DB=$(own_bad)/scan_copy.odb OWN_DIR=$(own_bad),VIOLATION .*CLONE[0-9]+_ is in no chain and copies no chained flop)
 
 own-xcheck-fails:
 	$(call own_bad_db,xcheck_float_output,float_output.odb)

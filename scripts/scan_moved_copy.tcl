@@ -5,8 +5,8 @@ read_db $::env(DB)
 # Feed the first register copy from the scan input of its original,
 # so that it copies no chained flop
 foreach copy [[ord::get_db_block] getInsts] {
-  if {[string match SDF* [[$copy getMaster] getName]] && [string match *_clone* [$copy getName]]} {
-    set original [[ord::get_db_block] findInst [regsub {_clone[0-9]+$} [$copy getName] {}]]
+  if {[string match SDF* [[$copy getMaster] getName]] && [string match *CLONE*_ [$copy getName]]} {
+    set original [[ord::get_db_block] findInst [regsub {CLONE[0-9]+_$} [$copy getName] {}]]
     set data [$copy findITerm D]
     $data disconnect
     $data connect [[$original findITerm SI] getNet]
