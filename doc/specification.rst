@@ -228,7 +228,12 @@ South-east           ``ring_dense0`` (MY) and ``ring_dense1`` (R0) facing across
 ===================  ==================================================================
 
 Each facing pair takes ``2 x 33.25 + 20`` = 86.5 um, so the north row is
-about 260 um of macros and channels in a core of about 291 um. Every SRAM
+about 260 um of macros and channels in a core of about 291 um. The dense ring
+banks face each other across an 80 um channel. It holds the dense fetch, the
+ring extension registers and all lanes, some 9,400 of the design's 23,000
+registers, next to the read data of both banks. With a 40 um channel the lanes
+were placed west of ``ring_dense0``, and its read data ran round the bank's
+south edge, where detailed routing left the most violations. Every SRAM
 input needs 50 ps of hold at every corner, which means some 2,300 inputs with
 up to five hold buffers each unless the SRAM clocks arrive early. That area
 is reserved along every macro pin edge.

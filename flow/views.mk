@@ -5,12 +5,9 @@ final_sdc = constraints/pumori_sde_func.sdc
 views_sdc = constraints/pumori_sde_views.sdc $(final_sdc)
 
 # Fill
-# FILL_SOURCE names the routed database that fill starts from: the detailed
-# route by default, or 5_3_eco to take the ECO stage's. The first full pass
-# ends the detailed route after its first iteration (flow/route.tcl), and an
-# ECO on wires that still break the rules would route the whole design again,
-# so the ECO stage joins the default build with the full detailed route.
-export FILL_SOURCE ?= 5_2_route
+# FILL_SOURCE names the routed database that fill starts from: the timing ECO
+# by default, or 5_2_route to fill the detailed route as it stands.
+export FILL_SOURCE ?= 5_3_eco
 ifeq ($(filter $(FILL_SOURCE),5_2_route 5_3_eco),)
 $(error FILL_SOURCE must be 5_2_route or 5_3_eco, not $(FILL_SOURCE))
 endif
