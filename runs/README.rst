@@ -188,6 +188,16 @@ the run's own reports at SS unless a column says otherwise.
      - 42,733 after the first iteration (96 min, 45.8 GB peak)
      - 123,529 without fill
      - 19,731 cells, 60.2% utilization with the macros
+   * - backend-6
+     - 5ba5226 (frozen RTL), netlist of backend-5
+     - 80 um dense channel, density 0.55 and padding; placement and cloning, then the build machine stopped in the clock tree stage
+     - -49.2 placed
+     - -4.25 placed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19,879 movable (22,452 with padding)
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes
