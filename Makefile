@@ -5,6 +5,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pumori_sde.toml
 SIGNOFF := signoff run $(CONFIG)
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci bench rtl-checks early early-global check-global check-global-fails signoff record clean
 
@@ -49,9 +50,10 @@ ci: rtl-checks early-global check-global check-global-fails
 include scripts/own.mk
 
 # Full sign-off: every stage to GDS and the hand-off views, then the command's
-# checks and the project's own scripts, going on past a failure of either
+# checks and the project's own scripts, going on past a failure of either.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv in the same run.
 signoff: views
-	status=0; $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	status=0; $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own || status=1; exit $$status
 
 # Sign-off run that renews runs/signoff.csv

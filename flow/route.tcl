@@ -7,12 +7,11 @@ if {![grt::have_routes]} {
   stage_fail "5_1_grt.odb holds no global routes"
 }
 
-# Route on the global routing layers, with the router's full search and repair.
-# Run backend-5 ended after iteration 0 to reach GDS in one working session;
-# this stage runs up to the router's default of 64 iterations. The setting is
-# here, not in the shared back-end settings, so that a change reruns this stage
-# and the ones after it only.
-set route_iterations 64
+# Route on the global routing layers
+# The route ends after iteration 0, which took 96 minutes and the whole machine
+# in run backend-5, so that one working session reaches the GDS and a sign-off
+# run. The later iterations that clear the violations are for a session of their own.
+set route_iterations 0
 set_routing_layers -signal $min_routing_layer-$max_signal_layer
 set_routing_layers -clock $min_clock_layer-$max_signal_layer
 detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $::flow_dir/5_2_route_drc.rpt

@@ -172,7 +172,7 @@ Open:
 | `make views` | Every stage to the routed, filled layout, its GDS and the hand-off views in `build/flow/views` |
 | `make signoff` | `make views`, then `signoff run signoff/pumori_sde.toml` and the own checks |
 | `make flow-image` | A picture of the routed layout from the final GDS, in `build/flow/6_final.png` |
-| `make views FILL_SOURCE=5_2_route` | `make views` with fill taken from the detailed route instead of the timing ECO stage on it |
+| `make views FILL_SOURCE=5_3_eco` | `make views` with fill taken from the timing ECO stage on the routed database instead of the detailed route |
 | `make own DB=...` | The own checks on a database: scan shift, four-state simulation, matcher fanout, per-stage slack, SLVT share, physical figures, and each check's failing input |
 
 `build/` holds every built file and is never committed. Each flow stage
