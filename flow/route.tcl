@@ -7,11 +7,8 @@ if {![grt::have_routes]} {
   stage_fail "5_1_grt.odb holds no global routes"
 }
 
-# Route on the global routing layers
-# The route ends after iteration 0, which took 96 minutes and the whole machine
-# in run backend-5, so that one working session reaches the GDS and a sign-off
-# run. The later iterations that clear the violations are for a session of their own.
-set route_iterations 0
+# Route on the global routing layers, up to the router's default of 64 iterations
+set route_iterations 64
 set_routing_layers -signal $min_routing_layer-$max_signal_layer
 set_routing_layers -clock $min_clock_layer-$max_signal_layer
 detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $::flow_dir/5_2_route_drc.rpt

@@ -6,9 +6,8 @@ views_sdc = constraints/pumori_sde_views.sdc $(final_sdc)
 
 # Fill
 # FILL_SOURCE names the routed database that fill starts from: the detailed
-# route by default, or 5_3_eco to take the timing ECO stage's. The ECO stage
-# routes its changed nets to the end, which on a route stopped after iteration 0
-# would route the whole design again.
+# route by default, or 5_3_eco to take the timing ECO stage's, which has not
+# yet run on a routed database.
 export FILL_SOURCE ?= 5_2_route
 ifeq ($(filter $(FILL_SOURCE),5_2_route 5_3_eco),)
 $(error FILL_SOURCE must be 5_2_route or 5_3_eco, not $(FILL_SOURCE))
