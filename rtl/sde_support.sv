@@ -81,11 +81,11 @@ module sde_support
   logic [1:0][127:0] point_left;
   logic [1:0]        point_clk;
   logic [9:0]        point_col;
-  logic [7:0]        point_index;
+  logic [7:1]        point_index;
   logic [1:0]        point_present;
   logic [1:0]        search_present;
   logic [9:0]        search_col;
-  logic [7:0]        search_index;
+  logic [7:1]        search_index;
 
   // Step context
   logic         final_step;
@@ -360,7 +360,7 @@ module sde_support
   always_ff @(posedge clk) begin
     if (accept && phase == 4'd0) begin
       point_col <= sup_col;
-      point_index <= sup_col == 10'd0 ? 8'd0 : point_index + 8'd2;
+      point_index <= sup_col == 10'd0 ? 7'd0 : point_index + 7'd1;
     end
   end
 
@@ -976,7 +976,7 @@ module sde_support
         sm_s5_search_pass[n] <= search_pass[n];
         sm_s5_search_disp[n] <= sm_s4_search_best_disp[n];
         sm_s5_search_column[n] <= search_col + 10'(5 * n) - {3'd0, sm_s4_search_best_disp[n]};
-        sm_s5_search_index[n] <= search_index + 8'(n);
+        sm_s5_search_index[n] <= {search_index, 1'(n)};
       end
     end
   end

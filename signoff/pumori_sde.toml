@@ -57,11 +57,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the back-end flow"
 
-# Registers that synthesis folds
-[[retimed]]
-registers = ["u_support.sm_s5_search_index"]
-reason = "point_index steps by two, so synthesis ties bit 0 of each search index to 0 and bit 8 to 1 and merges bits 9 to 15 with bits 1 to 7"
-
 # Inputs that the function does not use
 [[allow]]
 what = "unread_input"
