@@ -198,6 +198,16 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - 19,879 movable (22,452 with padding)
+   * - backend-7
+     - 1139d17 (frozen RTL), clean clone on a new build machine
+     - synthesis to global routing in 79 minutes, detailed routing iteration 0, then stopped
+     - -52.6 placed, -114.7 after the tree, -133.6 at global routing
+     - -4.66, -4.64, -10.10
+     - +4.7, +3.6
+     - none
+     - 35,878 after the first iteration (29 min, 46.0 GB peak)
+     - 108,952 at synthesis
+     - \-
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes
