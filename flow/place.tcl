@@ -10,6 +10,26 @@ set_dont_use $dont_use_cells
 # which the cloning stage takes out again (run place-2 in runs/).
 clone_heavy_registers $matcher_max_loads $clone_rounds $clone_inverter
 
+# Give every constant pin a tie cell of its own, 0.5 um beside it.
+# Synthesis maps all constants to one tie cell, whose net then runs across the
+# die: in run backend-8 it reached a register's D with 2.9 ns of slew.
+set tie_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match TIE* [$master getName]]} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        dict set tie_masters [$master getName] [$mterm getName]
+      }
+    }
+  }
+}
+dict for {master port} $tie_masters {
+  set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$master/$port
+}
+stage_note "tie cells: [llength [get_cells -filter {ref_name =~ TIE*}]]"
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 stage_note "ports buffered"
