@@ -119,6 +119,54 @@ foreach pin $sram_clock_pins {
   stage_note "[[$pin getInst] getName] clocked from [$net getName], [ord::dbu_to_microns $best_distance] um away"
 }
 
+# Move each leaf buffer that stands far from its registers to their centre.
+# The tree builder leaves the leaves of some gated subtrees at their branch
+# points: in run backend-8 they stood 33 to 43 um from their registers, and
+# the routed leaf wires gave clock-pin slews of up to 214 ps at TT (limit 60).
+# Moving a leaf towards its sinks shortens the path to them, so the registers'
+# latency does not grow. Leaves that clock an SRAM stay where they are.
+set leaf_reach [ord::microns_to_dbu 20]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [string match clk_trunk_buffer_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set sink_master [[$iterm getInst] getMaster]
+    if {[$sink_master isBlock] || [string match BUF* [$sink_master getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {!$leaf || $sinks < 2} {
+    continue
+  }
+  lassign [[$inst findITerm Y] getAvgXY] - out_x out_y
+  set centre_x [expr {$sum_x / $sinks}]
+  set centre_y [expr {$sum_y / $sinks}]
+  if {abs($centre_x - $out_x) + abs($centre_y - $out_y) > $leaf_reach} {
+    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+    incr moved_leaves
+  }
+}
+stage_note "moved $moved_leaves leaf clock buffers to the centre of their registers"
+
 # Buffer the long SRAM clock wires, then legalize the tree buffers
 repair_clock_nets
 estimate_parasitics -placement

@@ -18,8 +18,11 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on routed estimates
-repair_design
+# Repair on routed estimates, with margins for the detailed route's detours
+# Run backend-8 ended with 195 pins over the slew limit and one over the
+# capacitance limit at SS after detailed routing, most of them clock-gate
+# test enables that passed at global routing.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::flow_dir/5_1_congestion_design.rpt
