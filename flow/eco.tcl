@@ -51,11 +51,36 @@ proc net_signatures {block} {
 
 set before [net_signatures $block]
 
-# Repair setup, then hold, on the extracted wires
+# Note each cell's master, so that only new and resized cells move
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair slew and capacitance, then setup, then hold, on the extracted wires.
+# Run backend-8 left 195 pins over the slew limit, one over the capacitance
+# limit, setup misses down to -95 ps at SS and hold misses down to -3.7 ps at FF.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Legalize with every unchanged cell locked, so that only new and resized
+# cells move and the wires of the other nets stay valid
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_legal_placement
+stage_note "[expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, [llength $locked] left in place"
 
 # Unroute every net whose pins changed or moved
 set unrouted 0
@@ -72,15 +97,41 @@ dict for {name pins} [net_signatures $block] {
 stage_note "$unrouted nets to route again"
 
 # Route the changed nets, up to the router's default of 64 iterations
+# Nets that kept their wires are routed again only where the changed ones need
+# room. The router can stop on a pin without an access point (DRT-1231) on a
+# net that kept its wires: that net then loses its wires too and the route is
+# run again, at most five times.
 set route_iterations 64
-# Nets that kept their wires are routed again only where the changed ones need room.
 if {$unrouted > 0} {
   set_routing_layers -signal $min_routing_layer-$max_signal_layer
   set_routing_layers -clock $min_clock_layer-$max_signal_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
   set_global_routing_layer_adjustment M2 $m2_adjustment
   global_route -congestion_report_file $flow_dir/5_3_eco_congestion.rpt -congestion_iterations 100
-  detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $flow_dir/5_3_eco_drc.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter $route_iterations -verbose 1 \
+                   -output_drc $flow_dir/5_3_eco_drc.rpt} message]} {
+      break
+    }
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message - pin_name]} {
+      stage_fail "detailed routing stopped: $message"
+    }
+    set split [string last / $pin_name]
+    set inst_name [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      stage_fail "detailed routing stopped at $pin_name, whose cell is not found"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    stage_note "no access point at $pin_name: net [$net getName] is routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
 
 # Check the wires

@@ -5,10 +5,9 @@ final_sdc = constraints/pumori_sde_func.sdc
 views_sdc = constraints/pumori_sde_views.sdc $(final_sdc)
 
 # Fill
-# FILL_SOURCE names the routed database that fill starts from: the detailed
-# route by default, or 5_3_eco to take the timing ECO stage's, which has not
-# yet run on a routed database.
-export FILL_SOURCE ?= 5_2_route
+# FILL_SOURCE names the routed database that fill starts from: the timing ECO
+# stage's by default, or 5_2_route to fill the detailed route as it stands.
+export FILL_SOURCE ?= 5_3_eco
 ifeq ($(filter $(FILL_SOURCE),5_2_route 5_3_eco),)
 $(error FILL_SOURCE must be 5_2_route or 5_3_eco, not $(FILL_SOURCE))
 endif
