@@ -208,6 +208,16 @@ the run's own reports at SS unless a column says otherwise.
      - 35,878 after the first iteration (29 min, 46.0 GB peak)
      - 108,952 at synthesis
      - \-
+   * - backend-8
+     - 220209a, on the stages of ``backend-7``
+     - full detailed route, fill, GDS, views, whole sign-off with ``--record`` and own checks
+     - -95.3 routed and extracted
+     - -5.26
+     - -3.7 at FF
+     - none
+     - 1 router marker after 64 iterations; sign-off drc and lvs clean
+     - 123,740 at the final database
+     - 19,569 (cells)
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes

@@ -8,18 +8,20 @@ leave on one 64-bit AXI4-Stream output, and an APB3 port holds the frame size,
 thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
-**The block is not signed off.** The RTL is frozen at commit `0287413`.
-It places at -6.0 ps at SS and reaches global routing at -73.9 ps. Run
-`backend-5` (commit `943c3a0`, on the databases that run `backend-4` built
-from a clean checkout) took it to a routed, filled GDS, the hand-off views
-and the first whole `signoff run`, with detailed routing stopped on purpose
-after its first iteration: the layout still has 42,733 router violations,
-and timing on it is -100.4 ps at SS. The verdict and every miss are in
-`signoff/pending` and `runs/backend-5.rst`.
+**The block is not signed off.** The RTL is frozen at commit `0287413`,
+with one later fix (below). Run `backend-8` (commit `220209a`, on the
+stages that run `backend-7` built from a clean clone at `1139d17`) took the
+design through the full detailed route to a filled GDS, the hand-off views,
+a whole `signoff run --record` and the own checks. The route ends with one
+router marker, and sign-off's routing, drc and lvs groups find nothing:
+they fail only on their stale pending rows. Setup misses by 95.3 ps at SS
+and hold by 3.7 ps at FF, and the slew, clock-slew and port-skew items and
+the RTL comparison are open. Every miss is in `signoff/pending` and
+`runs/backend-8.rst`. The timing ECO stage did not run in that pass.
 
-![Routed layout of the first pass, run backend-5](runs/img/routed.png)
+![Routed layout, run backend-8](runs/img/routed.png)
 
-The picture shows run `backend-5` from its GDS: signal wires on M2 to M7
+The picture shows run `backend-8` from its GDS: signal wires on M2 to M7
 over the logic, the M7 straps and the M8 and M9 mesh, and the SRAMs without
 signal wires (the kit ships no layout for them).
 
@@ -38,6 +40,10 @@ commit. The outline is fixed from the frozen netlist (specification,
 Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 66,839.4 um2.
 
+| Commit | RTL change after the freeze | Reason |
+| --- | --- | --- |
+| `e9866a8` | The support point index is stored without its bit 0, which is always 0, and the search index appends the slot number as bit 0 | The rtl check of run `backend-7` found random-run differences: synthesis tied the bit to 0, while an odd start value of the RTL reached the check queue |
+
 ## Targets and results
 
 | Target | Goal | Result | Run | Commit |
@@ -52,28 +58,28 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | `DENSE_LANES` | 6 to 10 | 6 | `stage-slack-lanes` | `4e6a25c` |
 | Early sign-off (constraints, taps) | pass | PASS on the stitched database | `place-4` | `0287413` |
 | Floorplan and scan check | pass | PASS: fixed outline, aspect 1.60, 53.1% at floorplan, 16 chains | `place-4` | `11361c4` |
-| Placed WNS at SS, `func` | >= -47 ps | -6.0 ps, TNS -0.09 ns | `place-4` | `0287413` |
+| Placed WNS at SS, `func` | >= -47 ps | -6.0 ps, TNS -0.09 ns; -52.6 ps on the wider dense channel (open) | `place-4`, `backend-7` | `0287413`, `1139d17` |
 | Per-stage slack before layout | every stage positive, arithmetic <= 235 ps to spare | PASS, 56.0 to 232.3 ps | `place-4` | `0287413` |
-| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-5` | `943c3a0` |
+| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-8` | `220209a` |
 | Setup at SS after the clock tree | no negative slack | -49.9 ps, TNS -2.09 ns (placement estimates) | `backend-3` | `0287413` |
 | Per-stage slack after the clock tree | every stage positive, arithmetic <= 235 ps to spare | 5 stages negative by 8.9 to 33.2 ps, none above 235 ps (open) | `backend-3` | `0287413` |
-| Clock insertion and skew at the registers | recorded | `clk` 383 to 628 ps over 22,988 sinks (spread 245.0 ps) on the extracted first-pass route; `pclk` 131 to 145 ps | `backend-5` | `943c3a0` |
-| SLVT share | <= 28% | 10.93% of 123,529 cells | `backend-5` | `943c3a0` |
-| Setup at SS at global routing | no negative slack | -73.9 ps, TNS -7.23 ns after repair and the last incremental route | `backend-3`, `backend-4` | `0287413`, `a9e0e52` |
-| Hold after repair | no negative slack | +2.1 ps at global routing, both corners | `backend-3`, `backend-4` | `0287413`, `a9e0e52` |
-| Global-route overflow | none | none | `backend-3` | `0287413` |
-| Detailed routing | no violations | stopped on purpose after its first iteration: 42,733 violations, over half on M2 (96 minutes, 45.8 GB peak) (open) | `backend-5` | `943c3a0` |
-| Setup at SS, routed | no negative slack | -100.4 ps, 325 endpoints, 8.54 ns in all (open) | `backend-5` | `943c3a0` |
-| Hold, routed | no negative slack | -0.7 ps at TT, -5.5 ps at FF (87 endpoints) (open) | `backend-5` | `943c3a0` |
-| Per-stage slack, routed | every stage positive | 7 stages negative, worst `dm_s6` -100.4 ps (open) | `backend-5` | `943c3a0` |
-| Utilization of the final database | recorded | 60.2% of the core, cells and macros, fill left out | `backend-5` | `686ea91` script on the `943c3a0` database |
-| Final netlist against the synthesized one | proved equal | PASS | `backend-5` | `943c3a0` |
-| Final netlist against the RTL | proved equal | 68 registers differ, 7,356 unmatched (open) | `backend-5` | `943c3a0` |
-| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-5` | `943c3a0` |
-| Gate-level runs, both netlists | every run passes | PASS after the bench correction | `backend-5` rerun | `686ea91` |
-| Power and IR drop at SS | recorded, drop <= 3% | 86.57 mW; 2.11% (13.3 mV) | `backend-5` rerun | `686ea91` |
-| DRC, LVS, electrical, clocks | sign-off | open: shorts and spacing where the route is unfinished, slew and port skew; see `signoff/pending` | `backend-5` | `943c3a0` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, every outright failure a stale row of `signoff/pending` that now passes; the list is renewed from the run and the run was not repeated (open) | `backend-5` | `943c3a0` |
+| Clock insertion and skew at the registers | recorded | `clk` 416.1 to 623.0 ps over 22,988 sinks (skew 206.9 ps) on the extracted route; `pclk` 128.5 to 140.8 ps | `backend-8` | `220209a` |
+| SLVT share | <= 28% | 12.31% of 123,740 cells | `backend-8` | `220209a` |
+| Setup at SS at global routing | no negative slack | -133.6 ps, TNS -10.10 ns after repair and the last incremental route (open) | `backend-7` | `1139d17` |
+| Hold after repair | no negative slack | +3.6 ps at global routing, both corners | `backend-7` | `1139d17` |
+| Global-route overflow | none | none | `backend-7` | `1139d17` |
+| Detailed routing | no violations | 1 M2 spacing marker after 64 iterations (1 h 57 min, 47.7 GB peak) (open) | `backend-8` | `220209a` |
+| Setup at SS, routed | no negative slack | -95.3 ps, 270 endpoints, 5.264 ns in all (open) | `backend-8` | `220209a` |
+| Hold, routed | no negative slack | -3.7 ps at FF, 17 endpoints (open) | `backend-8` | `220209a` |
+| Per-stage slack, routed | every stage positive | 8 stages negative, worst `dm_s6` -95.3 ps (open) | `backend-8` | `220209a` |
+| Utilization of the final database | recorded | 60.3% of the core, cells and macros, fill left out | `backend-8` | `220209a` |
+| Final netlist against the synthesized one | proved equal | PASS | `backend-8` | `220209a` |
+| Final netlist against the RTL | proved equal | 7 differences in the random runs, from the support point index (open); fixed in `e9866a8`, which passes on a synthesized netlist | `backend-8` | `220209a` |
+| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-8` | `220209a` |
+| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-8` | `220209a` |
+| Power and IR drop at SS | recorded, drop <= 3% | 87.82 mW; ir PASS | `backend-8` | `220209a` |
+| DRC, LVS, electrical, clocks | sign-off | drc and lvs clean; electrical open (195 slew pins at SS, worst 2.891 ns, one output at 23.65 fF); clocks open (port skew 107.7 ps at SS, clock-pin slew 213.6 ps at TT) | `backend-8` | `220209a` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing, drc and lvs fail only on stale pending rows, now removed; rtl, slack, clocks and electrical open | `backend-8` | `220209a` |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
 is the frozen RTL and whose bench has the scenes added after the freeze. The
@@ -101,38 +107,42 @@ Closed in this version:
   own checks (`scripts/own.mk`), each shown failing on a bad input.
 - A first pass of the full design to a routed, filled GDS with its views,
   and a whole sign-off run with `--record` on it (run `backend-5`, with the
-  route unfinished on purpose): equivalence of the final and synthesized
-  netlists, crossings, structure, placement, grid, macros, constraints and
-  mutants pass there.
+  route unfinished on purpose).
+- The full detailed route (run `backend-8`): one router marker is left, and
+  sign-off's routing, drc and lvs groups find nothing. Equivalence of the
+  final and synthesized netlists, gate-level runs, crossings, structure,
+  placement, grid, macros, power, IR drop, constraints, coverage and
+  mutants pass on that layout.
 
 Open:
 
-- The route is unfinished. Run `backend-5` stopped detailed routing after
-  its first iteration on purpose (`flow/route.tcl`), since that iteration
-  alone takes 96 minutes at twelve threads and 45.8 GB; its 42,733
-  violations gather in the south half between x = 100 and 220 um, west of
-  the dense ring SRAMs and along the stream pins (`runs/backend-5.rst`).
-  Sign-off's shorts, spacing and slew misses are measured on that route. The full
-  search and repair, and the ECO stage, which is built but has never run on
-  a routed database, are the next pass's. The stages to global routing were
-  built from a clean checkout in run `backend-4`; `make signoff` has not yet
-  run from a clean checkout in one go (about five hours).
-- Setup at SS is -100.4 ps on the first-pass route and -73.9 ps at global
-  routing. The stock global route detours critical nets behind the dense
-  ring SRAMs. `global_route -resistance_aware` removes the detours (-67.4 ps
-  before any repair), but this OpenROAD build stops with GRT-0183 in its
-  incremental maze route, which the resizer also uses for every repair on
-  global-routing parasitics, so the mode is not in the flow.
-- The final netlist is proved equal to the synthesized one, but the
-  command's comparison with the RTL finds 68 registers that differ and
-  leaves 7,356 unmatched; the gate-level bench runs of the final netlist
-  pass with the corrected bench. The cause is not yet found.
-- Every gate-level run of the final netlist in the whole run of
-  `backend-5` stopped on the bench's tie-low check of `scan_out`, which the
-  specification asks of the RTL only. The check is out of the bench since
-  commit `686ea91`; a rerun of gatesim, power and IR at that commit passes
-  all three (86.57 mW, 2.11% drop), but `runs/signoff.csv` comes from the
-  whole run and holds no power figure.
+- Timing. Setup at SS is -95.3 ps on the routed layout of run `backend-8`
+  (270 endpoints), from the dense ring SRAMs' read data into the lanes'
+  `dm_s6_difference` and through the arg-min's `dm_s7_cost`; eight stages
+  of the per-stage table are negative. Hold misses by 3.7 ps at FF into
+  the scan inputs of the right inlet. The timing ECO stage on the routed
+  database (`flow/eco.tcl`) did not run in that pass. Its repairs alone,
+  tried on that run's routed database, took setup to -78.3 ps and hold to
+  +5.0 ps on the extracted wires; the route of the changed nets was not
+  part of that trial.
+- Electrical: 195 pins over the slew limit at SS, worst 2.891 ns at a
+  register fed by the netlist's only tie cell, and one output at 23.65 fF
+  of 23.04. The place stage now gives every constant pin its own tie cell
+  (commit `8869037`), and global routing and the ECO stage repair with
+  margins; neither has been through a routed layout yet.
+- Clocks: port-register skew of `clk` is 107.7 ps at SS against 47.05, as
+  the registers behind clock gates arrive later by the gate's delay
+  (`-no_insertion_delay`, kept because the SRAM read paths gain from it);
+  35 clock pins reach up to 213.6 ps of slew at TT against 60, at leaf
+  buffers that the tree builder left 33 to 43 um from their registers. The
+  clock tree stage now moves such leaves to their registers (commit
+  `7b22d6b`), not yet through a routed layout. Delaying the early port
+  registers was not tried.
+- RTL comparison: the layout of run `backend-8` holds the RTL from before
+  commit `e9866a8`, and the rtl check finds 7 differences in its random
+  runs. The fix passes all rtl items on a synthesized netlist only.
+- Placed timing on the spread floorplan: -52.6 ps in run `backend-7`,
+  against the trial target of -47 ps.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
 - One mutant survives: a line-buffer SRAM enable held high, which changes
@@ -147,9 +157,6 @@ Open:
   Under random start values the RTL's assertions can fire at 0 ns, before
   the reset synchronizers have filled; the bench runs and gate simulation
   are not affected.
-- The own checks ran on the final database of run `backend-5`: scan
-  shift, four-state reset, fanout and SLVT share pass, and the per-stage
-  slack table fails with seven stages negative on the unfinished route.
 - Known weaknesses of the flow and scripts: the scan enable reaches the
   flops through the buffer chains that repair builds, not a planned tree;
   the cloning stage counts loads through buffers and inverters while the
@@ -158,6 +165,9 @@ Open:
   report and physical-figures scripts separately; and the back end reads
   its two corners through a procedure of its own beside the single-corner
   one.
+- The bench no longer checks that the RTL holds `scan_out` low in functional
+  mode (commit `686ea91`), so no test shows it; equivalence leaves the scan
+  outputs uncompared.
 - The 18-cycle bound is checked by the dense matcher's assertion in every
   bench run, and the extra-stage fault shows it failing. The bench cannot
   print the figure, since it may not look inside the design.
@@ -172,7 +182,7 @@ Open:
 | `make views` | Every stage to the routed, filled layout, its GDS and the hand-off views in `build/flow/views` |
 | `make signoff` | `make views`, then `signoff run signoff/pumori_sde.toml` and the own checks |
 | `make flow-image` | A picture of the routed layout from the final GDS, in `build/flow/6_final.png` |
-| `make views FILL_SOURCE=5_3_eco` | `make views` with fill taken from the timing ECO stage on the routed database instead of the detailed route |
+| `make views FILL_SOURCE=5_2_route` | `make views` with fill taken from the detailed route as it stands, without the timing ECO stage |
 | `make own DB=...` | The own checks on a database: scan shift, four-state simulation, matcher fanout, per-stage slack, SLVT share, physical figures, and each check's failing input |
 
 `build/` holds every built file and is never committed. Each flow stage
