@@ -9,19 +9,20 @@ thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
 **The block is not signed off.** The RTL is frozen at commit `0287413`,
-with one later fix (below). Run `backend-8` (commit `220209a`, on the
-stages that run `backend-7` built from a clean clone at `1139d17`) took the
-design through the full detailed route to a filled GDS, the hand-off views,
-a whole `signoff run --record` and the own checks. The route ends with one
-router marker, and sign-off's routing, drc and lvs groups find nothing:
-they fail only on their stale pending rows. Setup misses by 95.3 ps at SS
-and hold by 3.7 ps at FF, and the slew, clock-slew and port-skew items and
-the RTL comparison are open. Every miss is in `signoff/pending` and
-`runs/backend-8.rst`. The timing ECO stage did not run in that pass.
+with one later fix (below). Run `backend-9` built the fixed RTL from a
+clean clone (commits `3dd3a2f` to `778cbc3`, see its record) through the
+full detailed route to a filled GDS, the hand-off views, a whole
+`signoff run --record` and the own checks. The route ends with one router
+marker, and sign-off's routing, drc, lvs and rtl groups pass. Setup misses
+by 53.8 ps at SS and hold by 1.3 ps at FF; ten pins over the slew limit,
+four clock pins over the clock-slew limit and the port-register skew are
+open. Every miss is in `signoff/pending` and `runs/backend-9.rst`. The
+timing ECO stage repairs those misses on estimates but its route does not
+yet converge, so the sign-off is of the detailed route without it.
 
-![Routed layout, run backend-8](runs/img/routed.png)
+![Routed layout, run backend-9](runs/img/routed.png)
 
-The picture shows run `backend-8` from its GDS: signal wires on M2 to M7
+The picture shows run `backend-9` from its GDS: signal wires on M2 to M7
 over the logic, the M7 straps and the M8 and M9 mesh, and the SRAMs without
 signal wires (the kit ships no layout for them).
 
@@ -58,28 +59,28 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | `DENSE_LANES` | 6 to 10 | 6 | `stage-slack-lanes` | `4e6a25c` |
 | Early sign-off (constraints, taps) | pass | PASS on the stitched database | `place-4` | `0287413` |
 | Floorplan and scan check | pass | PASS: fixed outline, aspect 1.60, 53.1% at floorplan, 16 chains | `place-4` | `11361c4` |
-| Placed WNS at SS, `func` | >= -47 ps | -6.0 ps, TNS -0.09 ns; -52.6 ps on the wider dense channel (open) | `place-4`, `backend-7` | `0287413`, `1139d17` |
+| Placed WNS at SS, `func` | >= -47 ps | -14.9 ps, TNS -0.15 ns | `backend-9` | `8869037` |
 | Per-stage slack before layout | every stage positive, arithmetic <= 235 ps to spare | PASS, 56.0 to 232.3 ps | `place-4` | `0287413` |
-| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-8` | `220209a` |
-| Setup at SS after the clock tree | no negative slack | -49.9 ps, TNS -2.09 ns (placement estimates) | `backend-3` | `0287413` |
+| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-9` | `7b22d6b` |
+| Setup at SS after the clock tree | no negative slack | -47.0 ps, TNS -3.63 ns (placement estimates) | `backend-9` | `7b22d6b` |
 | Per-stage slack after the clock tree | every stage positive, arithmetic <= 235 ps to spare | 5 stages negative by 8.9 to 33.2 ps, none above 235 ps (open) | `backend-3` | `0287413` |
-| Clock insertion and skew at the registers | recorded | `clk` 416.1 to 623.0 ps over 22,988 sinks (skew 206.9 ps) on the extracted route; `pclk` 128.5 to 140.8 ps | `backend-8` | `220209a` |
-| SLVT share | <= 28% | 12.31% of 123,740 cells | `backend-8` | `220209a` |
-| Setup at SS at global routing | no negative slack | -133.6 ps, TNS -10.10 ns after repair and the last incremental route (open) | `backend-7` | `1139d17` |
-| Hold after repair | no negative slack | +3.6 ps at global routing, both corners | `backend-7` | `1139d17` |
-| Global-route overflow | none | none | `backend-7` | `1139d17` |
-| Detailed routing | no violations | 1 M2 spacing marker after 64 iterations (1 h 57 min, 47.7 GB peak) (open) | `backend-8` | `220209a` |
-| Setup at SS, routed | no negative slack | -95.3 ps, 270 endpoints, 5.264 ns in all (open) | `backend-8` | `220209a` |
-| Hold, routed | no negative slack | -3.7 ps at FF, 17 endpoints (open) | `backend-8` | `220209a` |
-| Per-stage slack, routed | every stage positive | 8 stages negative, worst `dm_s6` -95.3 ps (open) | `backend-8` | `220209a` |
-| Utilization of the final database | recorded | 60.3% of the core, cells and macros, fill left out | `backend-8` | `220209a` |
-| Final netlist against the synthesized one | proved equal | PASS | `backend-8` | `220209a` |
-| Final netlist against the RTL | proved equal | 7 differences in the random runs, from the support point index (open); fixed in `e9866a8`, which passes on a synthesized netlist | `backend-8` | `220209a` |
-| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-8` | `220209a` |
-| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-8` | `220209a` |
-| Power and IR drop at SS | recorded, drop <= 3% | 87.82 mW; ir PASS | `backend-8` | `220209a` |
-| DRC, LVS, electrical, clocks | sign-off | drc and lvs clean; electrical open (195 slew pins at SS, worst 2.891 ns, one output at 23.65 fF); clocks open (port skew 107.7 ps at SS, clock-pin slew 213.6 ps at TT) | `backend-8` | `220209a` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing, drc and lvs fail only on stale pending rows, now removed; rtl, slack, clocks and electrical open | `backend-8` | `220209a` |
+| Clock insertion and skew at the registers | recorded | `clk` 415.2 to 628.0 ps over 22,991 sinks (skew 212.8 ps) on the extracted route; `pclk` 118.2 to 128.5 ps | `backend-9` | `7b22d6b` |
+| SLVT share | <= 28% | 11.92% of 125,898 cells | `backend-9` | `7b22d6b` |
+| Setup at SS at global routing | no negative slack | -63.1 ps, TNS -7.47 ns after repair and the last incremental route (open) | `backend-9` | `7b22d6b` |
+| Hold after repair | no negative slack | +4.3 ps at global routing, both corners | `backend-9` | `7b22d6b` |
+| Global-route overflow | none | none | `backend-9` | `7b22d6b` |
+| Detailed routing | no violations | 1 M2 spacing marker after 64 iterations (2 h 22 min, 47.8 GB peak); sign-off's routing and drc groups pass (open) | `backend-9` | `7b22d6b` |
+| Setup at SS, routed | no negative slack | -53.8 ps, 218 endpoints, 3.54 ns in all (open) | `backend-9` | `7b22d6b` |
+| Hold, routed | no negative slack | -1.3 ps at FF, 7 endpoints (open) | `backend-9` | `7b22d6b` |
+| Per-stage slack, routed | every stage positive | 6 stages negative, worst `dm_s6` -53.8 ps (open) | `backend-9` | `7b22d6b` |
+| Utilization of the final database | recorded | 60.7% of the core, cells and macros, fill left out | `backend-9` | `7b22d6b` |
+| Final netlist against the synthesized one | proved equal | PASS | `backend-9` | `7b22d6b` |
+| Final netlist against the RTL | proved equal | PASS, the rtl group with the RTL fix of `e9866a8` | `backend-9` | `7b22d6b` |
+| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-9` | `7b22d6b` |
+| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-9` | `7b22d6b` |
+| Power and IR drop at SS | recorded, drop <= 3% | 87.90 mW; ir PASS | `backend-9` | `7b22d6b` |
+| DRC, LVS, electrical, clocks | sign-off | drc and lvs pass; electrical open (10 slew pins at SS, worst 336.9 ps); clocks open (port skew 83.7 ps at SS, clock-pin slew 113.9 ps at TT on 4 pins) | `backend-9` | `7b22d6b` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass; rtl fails only on its stale pending row, now removed; slack, clocks and electrical open | `backend-9` | `7b22d6b` |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
 is the frozen RTL and whose bench has the scenes added after the freeze. The
@@ -108,41 +109,34 @@ Closed in this version:
 - A first pass of the full design to a routed, filled GDS with its views,
   and a whole sign-off run with `--record` on it (run `backend-5`, with the
   route unfinished on purpose).
-- The full detailed route (run `backend-8`): one router marker is left, and
-  sign-off's routing, drc and lvs groups find nothing. Equivalence of the
-  final and synthesized netlists, gate-level runs, crossings, structure,
-  placement, grid, macros, power, IR drop, constraints, coverage and
-  mutants pass on that layout.
+- The full detailed route (runs `backend-8` and `backend-9`): one router
+  marker is left, and sign-off's routing, drc and lvs groups pass. On the
+  layout of run `backend-9` the rtl comparison, equivalence, gate-level
+  runs, crossings, structure, placement, grid, macros, power, IR drop,
+  constraints, coverage and mutants pass too.
 
 Open:
 
-- Timing. Setup at SS is -95.3 ps on the routed layout of run `backend-8`
-  (270 endpoints), from the dense ring SRAMs' read data into the lanes'
-  `dm_s6_difference` and through the arg-min's `dm_s7_cost`; eight stages
-  of the per-stage table are negative. Hold misses by 3.7 ps at FF into
-  the scan inputs of the right inlet. The timing ECO stage on the routed
-  database (`flow/eco.tcl`) did not run in that pass. Its repairs alone,
-  tried on that run's routed database, took setup to -78.3 ps and hold to
-  +5.0 ps on the extracted wires; the route of the changed nets was not
-  part of that trial.
-- Electrical: 195 pins over the slew limit at SS, worst 2.891 ns at a
-  register fed by the netlist's only tie cell, and one output at 23.65 fF
-  of 23.04. The place stage now gives every constant pin its own tie cell
-  (commit `8869037`), and global routing and the ECO stage repair with
-  margins; neither has been through a routed layout yet.
-- Clocks: port-register skew of `clk` is 107.7 ps at SS against 47.05, as
-  the registers behind clock gates arrive later by the gate's delay
-  (`-no_insertion_delay`, kept because the SRAM read paths gain from it);
-  35 clock pins reach up to 213.6 ps of slew at TT against 60, at leaf
-  buffers that the tree builder left 33 to 43 um from their registers. The
-  clock tree stage now moves such leaves to their registers (commit
-  `7b22d6b`), not yet through a routed layout. Delaying the early port
-  registers was not tried.
-- RTL comparison: the layout of run `backend-8` holds the RTL from before
-  commit `e9866a8`, and the rtl check finds 7 differences in its random
-  runs. The fix passes all rtl items on a synthesized netlist only.
-- Placed timing on the spread floorplan: -52.6 ps in run `backend-7`,
-  against the trial target of -47 ps.
+- Timing. Setup at SS is -53.8 ps on the routed layout of run `backend-9`
+  (218 endpoints), from the dense ring SRAMs' read data into the lanes'
+  `dm_s6_difference` and through the arg-min's `dm_s7_cost`; six stages of
+  the per-stage table are negative. Hold misses by 1.3 ps at FF on 7
+  endpoints.
+- The timing ECO stage (`flow/eco.tcl`) repairs on the extracted route to
+  -18.9 ps and +5.0 ps (on estimates for the changed nets), but its route
+  does not converge: with the kept wires and a fresh global route, the
+  router stood at 2.9 million violations after 60% of its first iteration
+  and was stopped. Fill therefore takes the detailed route by default.
+- Electrical: 10 pins over the slew limit at SS, worst 336.9 ps, at clock
+  gates' test enables on the scan enable's buffer chains.
+- Clocks: port-register skew of `clk` is 83.7 ps at SS against 47.05; the
+  ungated input registers arrive early and the registers behind clock gates
+  late by the gate's delay (`-no_insertion_delay`, kept because the SRAM
+  read paths gain from it). Four clock pins reach 113.9 ps of slew at TT
+  against 60. Delaying the early port registers was not tried.
+- The failing input of the own SLVT check gave 27.78% in run `backend-9`,
+  under the 28% limit, so that check was not seen to fail there; it failed
+  on the same input in run `backend-8` (28.07%).
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
 - One mutant survives: a line-buffer SRAM enable held high, which changes
@@ -182,7 +176,7 @@ Open:
 | `make views` | Every stage to the routed, filled layout, its GDS and the hand-off views in `build/flow/views` |
 | `make signoff` | `make views`, then `signoff run signoff/pumori_sde.toml` and the own checks |
 | `make flow-image` | A picture of the routed layout from the final GDS, in `build/flow/6_final.png` |
-| `make views FILL_SOURCE=5_2_route` | `make views` with fill taken from the detailed route as it stands, without the timing ECO stage |
+| `make views FILL_SOURCE=5_3_eco` | `make views` with fill taken from the timing ECO stage, whose route does not yet converge |
 | `make own DB=...` | The own checks on a database: scan shift, four-state simulation, matcher fanout, per-stage slack, SLVT share, physical figures, and each check's failing input |
 
 `build/` holds every built file and is never committed. Each flow stage
