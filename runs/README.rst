@@ -218,6 +218,16 @@ the run's own reports at SS unless a column says otherwise.
      - 1 router marker after 64 iterations; sign-off drc and lvs clean
      - 123,740 at the final database
      - 19,569 (cells)
+   * - backend-9
+     - 3dd3a2f to 778cbc3, clean clone, RTL fix of e9866a8
+     - full detailed route, fill, GDS, views, whole sign-off with ``--record`` and own checks; ECO route stopped
+     - -14.9 placed, -47.0 after the tree, -63.1 at global routing, -53.8 routed and extracted
+     - -0.15, -3.63, -7.47, -3.54
+     - +4.3 at global routing, -1.3 at FF routed
+     - none
+     - 1 router marker after 64 iterations; sign-off routing, drc and lvs pass
+     - 109,417 at synthesis, 125,898 at the final database
+     - 19,787 (cells)
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes
