@@ -80,7 +80,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_legal_placement
-stage_note "[expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, [llength $locked] left in place"
+stage_note "[llength [$block getInsts]] cells, [dict size $masters_before] before the repairs, [llength $locked] left in place"
 
 # Unroute every net whose pins changed or moved
 set unrouted 0
@@ -97,10 +97,10 @@ dict for {name pins} [net_signatures $block] {
 stage_note "$unrouted nets to route again"
 
 # Route the changed nets, up to the router's default of 64 iterations
-# Nets that kept their wires are routed again only where the changed ones need
-# room. The router can stop on a pin without an access point (DRT-1231) on a
-# net that kept its wires: that net then loses its wires too and the route is
-# run again, at most five times.
+# The other nets keep their wires. In run backend-9 the router did not take
+# those as a finished route: after a fresh global route it stood at 2.9
+# million violations after 60% of its first iteration, so this step does
+# not yet serve and fill takes the detailed route by default.
 set route_iterations 64
 if {$unrouted > 0} {
   set_routing_layers -signal $min_routing_layer-$max_signal_layer
@@ -108,30 +108,7 @@ if {$unrouted > 0} {
   set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
   set_global_routing_layer_adjustment M2 $m2_adjustment
   global_route -congestion_report_file $flow_dir/5_3_eco_congestion.rpt -congestion_iterations 100
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter $route_iterations -verbose 1 \
-                   -output_drc $flow_dir/5_3_eco_drc.rpt} message]} {
-      break
-    }
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message - pin_name]} {
-      stage_fail "detailed routing stopped: $message"
-    }
-    set split [string last / $pin_name]
-    set inst_name [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      stage_fail "detailed routing stopped at $pin_name, whose cell is not found"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    stage_note "no access point at $pin_name: net [$net getName] is routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $flow_dir/5_3_eco_drc.rpt
 }
 
 # Check the wires
