@@ -81,6 +81,12 @@ tie cell of the netlist, whose net runs from the grid store's write data to
 that register. The hold misses lead from ``u_front.u_dense_right_pipe`` to
 the scan inputs of ``u_dense.u_right_inlet.stage_a_data``.
 
+The verdict and the router's last lines::
+
+    SIGNOFF FAIL pumori_sde (not signed off): 22 passed; failed: routing, drc, lvs; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0267] cpu time = 24:11:00, elapsed time = 01:56:49, memory = 41473.12 (MB), peak = 47703.46 (MB)
+
 Own checks
 ----------
 

@@ -124,6 +124,32 @@ slew misses fell from 195 pins to 10; the moved leaves took the clock-pin
 misses from 35 pins and 213.6 ps to 4 pins and 113.9 ps; setup improved by
 41.5 ps. The wire is 1,119.4 mm long and the power at SS 87.90 mW.
 
+Tool lines
+----------
+
+The detailed route, first two iterations and the end::
+
+    [INFO DRT-0199]   Number of violations = 37115.
+    [INFO DRT-0199]   Number of violations = 4310.
+    [INFO DRT-0267] cpu time = 25:56:33, elapsed time = 02:20:02, memory = 41786.40 (MB), peak = 47814.52 (MB)
+
+The ECO stage's repairs (``repair_design``, setup, hold)::
+
+    worst slack max -53.8
+    worst slack min -1.3
+        final |     +0.0% |       6 |      59 |            43 |         0
+        final |       7 |     261 |       51 |      0 |    70 |    +0.0% |  -18.912 |    -1840.4 |      -27.6 |      2 | u_core_reset.reset_meta$_DFF_P_/D
+        final |       0 |     386 |            0 |    +0.1% |   5.002 |   0.000 | u_front.u_sup_left_pipe.held_columns[202]$_DFF_P_/SI
+
+The ECO stage's route when it was stopped::
+
+    Completing 60% with 2898407 violations.
+    elapsed time = 00:23:43, memory = 46792.01 (MB).
+
+The sign-off verdict::
+
+    SIGNOFF FAIL pumori_sde (not signed off): 25 passed; failed: rtl; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
 Own checks
 ----------
 
