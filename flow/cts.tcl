@@ -172,9 +172,151 @@ repair_clock_nets
 estimate_parasitics -placement
 detailed_placement
 
-# Read the constraints again with the tree built
-# The port budgets now count from the mean arrival of the propagated clocks.
+# The clock is propagated from here on, and the port budgets below count from
+# the mean arrival of the propagated clocks.
 set ::clock_tree_built 1
+
+# Bring the registers on clk port paths near the mean clock arrival
+# Sign-off holds each register on a path from or to a port within 5% of the
+# period (47.05 ps) of the mean arrival of its clock at all registers, at every
+# corner. In run backend-9 the ungated input registers arrived up to 83.7 ps
+# early at SS and the gated ones late. An early register gets a delay buffer in
+# front of its clock pin, as often as it stays early. A late register, or the
+# clock gate in front of it, moves up one level of the tree. The slow corner
+# spreads arrivals most, so the goal is set there.
+set port_goal_ps 20.0
+set port_delay_cell BUFx2_ASAP7_75t_L
+set port_rounds 6
+
+# Registers of clk on a path from or to a port budgeted against clk
+proc clk_port_registers {} {
+  set skipped {clk apb_pclk apb_presetn scan_en test_mode scan_in[0] scan_out[0]}
+  set found {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $skipped || [string match apb_* $name]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set pins [all_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [all_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      dict set found [get_full_name [$pin instance]] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# {instance offset_ps} at the slow corner for each port register of clk
+proc port_offsets {registers} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set offsets {}
+  dict for {pin corners} $pins {
+    set inst [get_full_name [$pin instance]]
+    if {$inst in $registers} {
+      lappend offsets [list $inst [expr {([dict get $corners slow] - $mean) * 1e12}]]
+    }
+  }
+  return $offsets
+}
+
+# The clock net of an instance's clock pin and its driving instance
+proc clock_driver {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      return [list $iterm $net [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]]
+    }
+  }
+  stage_fail "$inst_name has no clock pin"
+}
+
+# Move a clock pin up one level: from the net a buffer drives to its input net
+proc hoist_clock_pin {iterm driver} {
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+      || [string match clk_trunk_buffer_* [$driver getName]]} {
+    return 0
+  }
+  set upper [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  return 1
+}
+
+set block [ord::get_db_block]
+set port_registers [clk_port_registers]
+stage_note "[llength $port_registers] registers on clk port paths"
+estimate_parasitics -placement
+set delay_count 0
+set hoisted 0
+for {set round 1} {$round <= $port_rounds} {incr round} {
+  set early [dict create]
+  set late {}
+  foreach entry [port_offsets $port_registers] {
+    lassign $entry inst offset
+    if {$offset < -$port_goal_ps} {
+      lassign [clock_driver $inst] iterm net driver
+      dict lappend early [$net getName] $iterm
+    } elseif {$offset > $port_goal_ps} {
+      lappend late $inst
+    }
+  }
+  stage_note "port registers, round $round: [tcl::mathop::+ 0 {*}[lmap {k v} $early {llength $v}]] early, [llength $late] late"
+  if {![dict size $early] && ![llength $late]} {
+    break
+  }
+  # Delay the early registers, one buffer for the early loads of each net
+  dict for {net_name iterms} $early {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+      lassign [$iterm getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $iterms]
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    incr delay_count
+    insert_buffer -buffer_cell $port_delay_cell -net [get_nets $net_name] -load_pins $pins \
+      -location $location -buffer_name port_clock_delay_$delay_count -net_name port_clock_$delay_count
+    set buffer [$block findInst port_clock_delay_$delay_count]
+    if {$buffer eq "NULL"} {
+      stage_fail "insert_buffer made no port_clock_delay_$delay_count"
+    }
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+  }
+  # Move each late register, or its clock gate, up one level, once a round
+  set moved {}
+  foreach inst $late {
+    lassign [clock_driver $inst] iterm net driver
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      lassign [clock_driver [$driver getName]] iterm net driver
+    }
+    if {$iterm in $moved} {
+      continue
+    }
+    lappend moved $iterm
+    incr hoisted [hoist_clock_pin $iterm $driver]
+  }
+  estimate_parasitics -placement
+}
+set worst 0.0
+foreach entry [port_offsets $port_registers] {
+  set worst [expr {max($worst, abs([lindex $entry 1]))}]
+}
+stage_note "port registers: $delay_count delay buffers, $hoisted clock pins moved up, worst offset [format %.1f $worst] ps at SS"
+
+# Read the constraints again with the tree built and the port registers moved
 read_constraints $::constraints_dir/pumori_sde_flow.sdc
 estimate_parasitics -placement
 report_clock_skew
