@@ -198,9 +198,9 @@ proc clk_port_registers {} {
       continue
     }
     if {[get_property $port direction] eq "input"} {
-      set pins [all_fanout -from $port -endpoints_only -flat]
+      set pins [sta::get_fanout -from $port -endpoints_only -flat]
     } else {
-      set pins [all_fanin -to $port -startpoints_only -flat]
+      set pins [sta::get_fanin -to $port -startpoints_only -flat]
     }
     foreach pin $pins {
       if {[$pin is_top_level_port]} {

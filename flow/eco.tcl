@@ -24,9 +24,17 @@ proc read_routed_parasitics {spef} {
   report_tns -min -digits 1
 }
 
+# Start incremental global routing from the guides that the database holds
+# The routing layers and their adjustments must be those of the global routing
+# stage: without them the router read the guides against the wrong capacity
+# and stopped (GRT-0228).
+set_routing_layers -signal $min_routing_layer-$max_signal_layer
+set_routing_layers -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
+set_global_routing_layer_adjustment M2 $m2_adjustment
+global_route -start_incremental
+
 # Time changed nets on placement estimates until they are routed again
-# Incremental global routing can't start from the guides of a read database
-# (GRT-0228), so repair runs without it and the design is routed globally after.
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 routed
 read_routed_parasitics $flow_dir/5_3_eco_routed.spef
@@ -96,20 +104,12 @@ dict for {name pins} [net_signatures $block] {
 }
 stage_note "$unrouted nets to route again"
 
-# Route the changed nets, up to the router's default of 64 iterations
-# The other nets keep their wires. In run backend-9 the router did not take
-# those as a finished route: after a fresh global route it stood at 2.9
-# million violations after 60% of its first iteration, so this step does
-# not yet serve and fill takes the detailed route by default.
+# Route the changed nets globally, from the guides of all the others, and then
+# in detail. The router keeps the wires of the other nets and reroutes only
+# where the changed nets need room.
 set route_iterations 64
-if {$unrouted > 0} {
-  set_routing_layers -signal $min_routing_layer-$max_signal_layer
-  set_routing_layers -clock $min_clock_layer-$max_signal_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
-  set_global_routing_layer_adjustment M2 $m2_adjustment
-  global_route -congestion_report_file $flow_dir/5_3_eco_congestion.rpt -congestion_iterations 100
-  detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $flow_dir/5_3_eco_drc.rpt
-}
+global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
+detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $flow_dir/5_3_eco_drc.rpt
 
 # Check the wires
 if {[check_antennas]} {
