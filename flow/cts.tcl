@@ -194,10 +194,11 @@ proc clk_port_registers {} {
   set found {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name in $skipped || [string match apb_* $name]} {
+    set direction [get_property $port direction]
+    if {$name in $skipped || [string match apb_* $name] || $direction ni {input output}} {
       continue
     }
-    if {[get_property $port direction] eq "input"} {
+    if {$direction eq "input"} {
       set pins [sta::get_fanout -from $port -endpoints_only -flat]
     } else {
       set pins [sta::get_fanin -to $port -startpoints_only -flat]
@@ -212,7 +213,9 @@ proc clk_port_registers {} {
   return [dict keys $found]
 }
 
-# {instance offset_ps} at the slow corner for each port register of clk
+# {instance clock_pin offset_ps}: each port register, its clock pin in the
+# timer and its offset from the mean arrival at the slow corner
+
 proc port_offsets {registers} {
   lassign [::clock_arrival::measure clk] name pins means
   set mean [dict get $means slow]
@@ -220,15 +223,14 @@ proc port_offsets {registers} {
   dict for {pin corners} $pins {
     set inst [get_full_name [$pin instance]]
     if {$inst in $registers} {
-      lappend offsets [list $inst [expr {([dict get $corners slow] - $mean) * 1e12}]]
+      lappend offsets [list [sta::sta_to_db_inst [$pin instance]] $pin [expr {([dict get $corners slow] - $mean) * 1e12}]]
     }
   }
   return $offsets
 }
 
-# The clock net of an instance's clock pin and its driving instance
-proc clock_driver {inst_name} {
-  set inst [[ord::get_db_block] findInst $inst_name]
+# The clock pin of an instance, its net and the instance that drives it
+proc clock_driver {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK"} {
       set net [$iterm getNet]
@@ -236,7 +238,7 @@ proc clock_driver {inst_name} {
       return [list $iterm $net [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]]
     }
   }
-  stage_fail "$inst_name has no clock pin"
+  stage_fail "[$inst getName] has no clock pin"
 }
 
 # Move a clock pin up one level: from the net a buffer drives to its input net
@@ -261,10 +263,10 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
   set early [dict create]
   set late {}
   foreach entry [port_offsets $port_registers] {
-    lassign $entry inst offset
+    lassign $entry inst pin offset
     if {$offset < -$port_goal_ps} {
       lassign [clock_driver $inst] iterm net driver
-      dict lappend early [$net getName] $iterm
+      dict lappend early [$net getName] [list $iterm $pin]
     } elseif {$offset > $port_goal_ps} {
       lappend late $inst
     }
@@ -278,8 +280,9 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     set pins {}
     set sum_x 0
     set sum_y 0
-    foreach iterm $iterms {
-      lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+    foreach entry $iterms {
+      lassign $entry iterm pin
+      lappend pins $pin
       lassign [$iterm getAvgXY] - x y
       incr sum_x $x
       incr sum_y $y
@@ -287,11 +290,12 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     set count [llength $iterms]
     set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
     incr delay_count
-    insert_buffer -buffer_cell $port_delay_cell -net [get_nets $net_name] -load_pins $pins \
-      -location $location -buffer_name port_clock_delay_$delay_count -net_name port_clock_$delay_count
-    set buffer [$block findInst port_clock_delay_$delay_count]
-    if {$buffer eq "NULL"} {
-      stage_fail "insert_buffer made no port_clock_delay_$delay_count"
+    insert_buffer -buffer_cell $port_delay_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location $location -buffer_name port_clock_delay -net_name port_clock
+    # The command appends a number to the names, so the buffer is found by its load
+    set buffer [[[[lindex $iterms 0 0] getNet] getFirstOutput] getInst]
+    if {[[$buffer getMaster] getName] ne $port_delay_cell} {
+      stage_fail "no delay buffer in front of [[lindex $iterms 0 0] getName]"
     }
     [[$buffer findITerm Y] getNet] setSigType CLOCK
   }
@@ -300,7 +304,7 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
   foreach inst $late {
     lassign [clock_driver $inst] iterm net driver
     if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
-      lassign [clock_driver [$driver getName]] iterm net driver
+      lassign [clock_driver $driver] iterm net driver
     }
     if {$iterm in $moved} {
       continue
@@ -312,7 +316,7 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
 }
 set worst 0.0
 foreach entry [port_offsets $port_registers] {
-  set worst [expr {max($worst, abs([lindex $entry 1]))}]
+  set worst [expr {max($worst, abs([lindex $entry 2]))}]
 }
 stage_note "port registers: $delay_count delay buffers, $hoisted clock pins moved up, worst offset [format %.1f $worst] ps at SS"
 
