@@ -256,7 +256,13 @@ M7. The IR budget is 3% of 0.63 V at SS (18.9 mV), with 1.6 mW for each
 
 The clock enters on the west edge at mid-height and is buffered to the die
 centre before the tree builder takes over. SRAM clock pins hang on the
-register tree, not on a separate macro tree. Matcher registers with more than
+register tree, not on a separate macro tree. Once the tree is built, the
+registers on paths from and to the ``clk`` ports are brought within 20 ps of
+the mean clock arrival at SS, by delay buffers in front of early ones and by
+moving late ones, or their clock gates, one level up the tree, since the port
+budgets count from that mean. The timing ECO stage moves a register whose
+clock leaf stands more than 25 um away to a nearer leaf of the same branch.
+Matcher registers with more than
 24 loads are cloned next to their loads ahead of placement repair, and again by
 a scripted back-end stage once the clock gates are split. The netlist keeps
 register names so that equivalence covers the copies. SLVT is
