@@ -180,7 +180,37 @@ stage_note "$unrouted nets to route again"
 # where the changed nets need room.
 set route_iterations 64
 global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
-detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $flow_dir/5_3_eco_drc.rpt
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that
+# was not touched. Such a net loses its wires too and the route runs again, at
+# most three times.
+set route_tries 3
+for {set try 1} {$try <= $route_tries} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $flow_dir/5_3_eco_drc.rpt
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {![llength $pins] || $try == $route_tries} {
+    stage_fail "detailed routing stopped: $message"
+  }
+  foreach {- pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      stage_fail "DRT-1231 names $pin, which is in no instance"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    stage_note "$pin had no access point: [$net getName] unrouted, try [expr {$try + 1}]"
+  }
+}
 
 # Check the wires
 if {[check_antennas]} {
