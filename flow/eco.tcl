@@ -24,8 +24,11 @@ proc read_routed_parasitics {spef} {
   report_tns -min -digits 1
 }
 
-# Start incremental global routing from the guides that the database holds,
-# with the routing layers and adjustments of the global routing stage.
+# Load the global routes from the guides that the database holds, with the
+# routing layers and adjustments of the global routing stage, so that the
+# incremental route after the repairs starts from them. The router leaves
+# incremental mode again at once: with it open, repair_design stopped with
+# EST-0104 (inconsistent parasitics state) in run backend-10.
 # A first trial on the global-routing database of run backend-3 stopped with
 # GRT-0228 (edge usage over 40 times the capacity); on that of run backend-10
 # the start took 3 s, with or without the layer settings. The cause of the
@@ -35,6 +38,7 @@ set_routing_layers -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
 global_route -start_incremental
+global_route -end_incremental
 
 # Time changed nets on placement estimates until they are routed again
 estimate_parasitics -placement
@@ -144,7 +148,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize with every unchanged cell locked, so that only new and resized
-# cells move and the wires of the other nets stay valid
+# cells move and the wires of the other nets stay valid. The global router
+# follows the moves, as in the global routing stage.
+global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
