@@ -24,22 +24,6 @@ proc read_routed_parasitics {spef} {
   report_tns -min -digits 1
 }
 
-# Load the global routes from the guides that the database holds, with the
-# routing layers and adjustments of the global routing stage, so that the
-# incremental route after the repairs starts from them. The router leaves
-# incremental mode again at once: with it open, repair_design stopped with
-# EST-0104 (inconsistent parasitics state) in run backend-10.
-# A first trial on the global-routing database of run backend-3 stopped with
-# GRT-0228 (edge usage over 40 times the capacity); on that of run backend-10
-# the start took 3 s, with or without the layer settings. The cause of the
-# first stop was not found.
-set_routing_layers -signal $min_routing_layer-$max_signal_layer
-set_routing_layers -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
-set_global_routing_layer_adjustment M2 $m2_adjustment
-global_route -start_incremental
-global_route -end_incremental
-
 # Time changed nets on placement estimates until they are routed again
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 routed
@@ -65,14 +49,28 @@ proc net_signatures {block} {
 
 set before [net_signatures $block]
 
+# Note each cell's master, so that only new and resized cells move
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair slew and capacitance, then setup, then hold, on the extracted wires.
+# Run backend-8 left 195 pins over the slew limit, one over the capacitance
+# limit, setup misses down to -95 ps at SS and hold misses down to -3.7 ps at FF.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
 # Move each outlying register to the nearest sibling leaf of the clock tree
 # The tree builder clusters some registers of a gated branch with a leaf that
 # stands far from them: in run backend-10 a leaf of a support stage's clock gate
 # drove five registers beside it and two 48 um away, the registers whose clock
 # pins were over the 60 ps slew limit at TT in run backend-9. The tree stage
-# of run backend-10 had 43 registers more than 25 um from their leaf. Sibling leaves, driven from the
-# same net, share the latency up to their buffers, so a register that moves to
-# the nearest of them keeps its arrival.
+# of run backend-10 had 43 registers more than 25 um from their leaf. Sibling
+# leaves, driven from the same net, share the latency up to their buffers, so
+# a register that moves to the nearest of them keeps its arrival. This runs
+# after the repairs, which do not touch clock nets.
 set sink_reach [ord::microns_to_dbu 25]
 set sink_gain [ord::microns_to_dbu 10]
 proc leaf_driver {net} {
@@ -134,23 +132,23 @@ dict for {parent buffers} $siblings {
 }
 stage_note "$rehomed registers moved to a nearer sibling clock leaf"
 
-# Note each cell's master, so that only new and resized cells move
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# Repair slew and capacitance, then setup, then hold, on the extracted wires.
-# Run backend-8 left 195 pins over the slew limit, one over the capacitance
-# limit, setup misses down to -95 ps at SS and hold misses down to -3.7 ps at FF.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+# Load the global routes from the guides that the database holds, with the
+# routing layers and adjustments of the global routing stage, and follow the
+# changes from here on. The repairs run before this: with the routes loaded
+# ahead of them, repair_design stopped with EST-0104 (inconsistent parasitics
+# state) in run backend-10.
+# A first trial on the global-routing database of run backend-3 stopped with
+# GRT-0228 (edge usage over 40 times the capacity); on that of run backend-10
+# the start took 3 s, with or without the layer settings. The cause of the
+# first stop was not found.
+set_routing_layers -signal $min_routing_layer-$max_signal_layer
+set_routing_layers -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
+set_global_routing_layer_adjustment M2 $m2_adjustment
+global_route -start_incremental
 
 # Legalize with every unchanged cell locked, so that only new and resized
-# cells move and the wires of the other nets stay valid. The global router
-# follows the moves, as in the global routing stage.
-global_route -start_incremental
+# cells move and the wires of the other nets stay valid
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -173,9 +171,17 @@ dict for {name pins} [net_signatures $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  # Reconnect one pin, so that the incremental router counts the net as
+  # changed even where the repairs made it before routing was loaded
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
   incr unrouted
 }
