@@ -188,8 +188,10 @@ dict for {name pins} [net_signatures $block] {
 stage_note "$unrouted nets to route again"
 
 # Route the changed nets globally, from the guides of all the others, and then
-# in detail. The router keeps the wires of the other nets and reroutes only
-# where the changed nets need room.
+# in detail, keeping the wires of the other nets. On a small routed block such
+# a round kept 389 of 441 nets' wires. In run backend-10 the detailed router's
+# connectivity check broke on the net s_right_tdata[7] after its first
+# iteration and openroad crashed; the cause was not found.
 set route_iterations 64
 global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
 

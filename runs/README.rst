@@ -228,6 +228,16 @@ the run's own reports at SS unless a column says otherwise.
      - 1 router marker after 64 iterations; sign-off routing, drc and lvs pass
      - 109,417 at synthesis, 125,898 at the final database
      - 19,787 (cells)
+   * - backend-10
+     - b55efed to 5dc9665, clean clone on a new machine
+     - full detailed route with no violation; port registers within 19.4 ps of the mean at SS after the tree; ECO route crashed, no sign-off
+     - -14.9 placed, -43.7 after the tree, -63.0 at global routing, -61.2 routed and extracted, -20.2 after the ECO's repairs (estimates)
+     - -0.15, -1.80, -4.72, -3.34
+     - +3.0 at global routing, -4.2 at FF routed, +5.0 after the ECO's repairs (estimates)
+     - none
+     - 0 router violations after 8 iterations
+     - 109,417 at synthesis, 134,603 after the ECO's repairs
+     - \-
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes

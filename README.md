@@ -12,13 +12,23 @@ clock at 1.0625 GHz (941 ps) and ten SRAMs.
 with one later fix (below). Run `backend-9` built the fixed RTL from a
 clean clone (commits `3dd3a2f` to `778cbc3`, see its record) through the
 full detailed route to a filled GDS, the hand-off views, a whole
-`signoff run --record` and the own checks. The route ends with one router
-marker, and sign-off's routing, drc, lvs and rtl groups pass. Setup misses
-by 53.8 ps at SS and hold by 1.3 ps at FF; ten pins over the slew limit,
-four clock pins over the clock-slew limit and the port-register skew are
-open. Every miss is in `signoff/pending` and `runs/backend-9.rst`. The
-timing ECO stage repairs those misses on estimates but its route does not
-yet converge, so the sign-off is of the detailed route without it.
+`signoff run --record` and the own checks; its figures below are the last
+sign-off. Setup misses by 53.8 ps at SS and hold by 1.3 ps at FF; ten pins
+over the slew limit, four clock pins over the clock-slew limit and the
+port-register skew are open. Every miss is in `signoff/pending` and
+`runs/backend-9.rst`.
+
+Run `backend-10` (commits `b55efed` to 5dc9665, `runs/backend-10.rst`)
+rebuilt the design with two fixes for the clocks group: the clock tree stage
+brings the port registers within 19.4 ps of the mean clock arrival at SS
+(placement estimates), and the timing ECO stage moves 43 registers to a
+nearer clock leaf. Its detailed route ends with no violation. The ECO
+stage's repairs reach -20.2 ps and +5.0 ps on the extracted route, and it
+now routes the 1,685 changed nets incrementally. Its detailed route
+stopped after its first iteration: the router's connectivity check broke on
+the net `s_right_tdata[7]` and openroad ended with a segmentation fault. So
+run `backend-10` has no routed ECO, no fill, no GDS and no sign-off of its
+own; the cause of the break was not found.
 
 ![Routed layout, run backend-9](runs/img/routed.png)
 
@@ -122,21 +132,29 @@ Open:
   `dm_s6_difference` and through the arg-min's `dm_s7_cost`; six stages of
   the per-stage table are negative. Hold misses by 1.3 ps at FF on 7
   endpoints.
-- The timing ECO stage (`flow/eco.tcl`) repairs on the extracted route to
-  -18.9 ps and +5.0 ps (on estimates for the changed nets), but its route
-  does not converge: with the kept wires and a fresh global route, the
-  router stood at 2.9 million violations after 60% of its first iteration
-  and was stopped. Fill therefore takes the detailed route by default.
-- Electrical: 10 pins over the slew limit at SS, worst 336.9 ps, at clock
-  gates' test enables on the scan enable's buffer chains.
-- Clocks: port-register skew of `clk` is 83.7 ps at SS against 47.05; the
-  ungated input registers arrive early and the registers behind clock gates
-  late by the gate's delay (`-no_insertion_delay`, kept because the SRAM
-  read paths gain from it). Four clock pins reach 113.9 ps of slew at TT
-  against 60. Delaying the early port registers was not tried.
-- The failing input of the own SLVT check gave 27.78% in run `backend-9`,
-  under the 28% limit, so that check was not seen to fail there; it failed
-  on the same input in run `backend-8` (28.07%).
+- The timing ECO stage (`flow/eco.tcl`) repairs on the extracted route of
+  run `backend-10` to -20.2 ps and +5.0 ps (on estimates for the changed
+  nets). It now routes only the changed nets, from the guides of the
+  others, after a round on a small block kept 389 of 441 nets' wires;
+  but in run `backend-10` the detailed router's connectivity check broke
+  on the net `s_right_tdata[7]` after its first iteration and openroad
+  crashed (segmentation fault). The cause was not found. Fill therefore
+  still takes the detailed route by default.
+- Electrical: 10 pins over the slew limit at SS in run `backend-9`, worst
+  336.9 ps, at clock gates' test enables on the scan enable's buffer chains;
+  the ECO stage's `repair_design` with margins is meant to clear them.
+- Clocks: port-register skew of `clk` was 83.7 ps at SS against 47.05 in run
+  `backend-9`; the ungated input registers arrived early and the registers
+  behind clock gates late. The clock tree stage now delays the early ones
+  and moves the late ones up the tree (run `backend-10`: 73 delay buffers,
+  16 moved pins, all within 19.4 ps of the mean at SS on placement
+  estimates), and the ECO stage moves registers that stand far from their
+  clock leaf, which caused the four clock pins at 113.9 ps of slew at TT
+  (limit 60). Neither has been judged by sign-off on a routed layout yet.
+- The own SLVT check's failing input now moves cells to SLVT until a third
+  are, so that it crosses the 28% limit at any cell count; its fixed set of
+  masters gave 27.78% in run `backend-9`, so that check was not seen to fail
+  there. The new input has not yet run on this design's database.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
 - One mutant survives: a line-buffer SRAM enable held high, which changes
@@ -176,7 +194,7 @@ Open:
 | `make views` | Every stage to the routed, filled layout, its GDS and the hand-off views in `build/flow/views` |
 | `make signoff` | `make views`, then `signoff run signoff/pumori_sde.toml` and the own checks |
 | `make flow-image` | A picture of the routed layout from the final GDS, in `build/flow/6_final.png` |
-| `make views FILL_SOURCE=5_3_eco` | `make views` with fill taken from the timing ECO stage, whose route does not yet converge |
+| `make views FILL_SOURCE=5_3_eco` | `make views` with fill taken from the timing ECO stage, whose route crashed in run `backend-10` |
 | `make own DB=...` | The own checks on a database: scan shift, four-state simulation, matcher fanout, per-stage slack, SLVT share, physical figures, and each check's failing input |
 
 `build/` holds every built file and is never committed. Each flow stage
