@@ -218,7 +218,11 @@ for {set try 1} {$try <= $route_tries} {incr try} {
     if {$inst eq "NULL"} {
       stage_fail "DRT-1231 names $pin, which is in no instance"
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      stage_fail "DRT-1231 names $pin, which is on no net"
+    }
+    set net [$iterm getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

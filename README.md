@@ -18,7 +18,7 @@ over the slew limit, four clock pins over the clock-slew limit and the
 port-register skew are open. Every miss is in `signoff/pending` and
 `runs/backend-9.rst`.
 
-Run `backend-10` (commits `b55efed` to 5dc9665, `runs/backend-10.rst`)
+Run `backend-10` (commits `b55efed` to `5dc9665`, `runs/backend-10.rst`)
 rebuilt the design with two fixes for the clocks group: the clock tree stage
 brings the port registers within 19.4 ps of the mean clock arrival at SS
 (placement estimates), and the timing ECO stage moves 43 registers to a
@@ -80,6 +80,9 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Hold after repair | no negative slack | +4.3 ps at global routing, both corners | `backend-9` | `7b22d6b` |
 | Global-route overflow | none | none | `backend-9` | `7b22d6b` |
 | Detailed routing | no violations | 1 M2 spacing marker after 64 iterations (2 h 22 min, 47.8 GB peak); sign-off's routing and drc groups pass (open) | `backend-9` | `7b22d6b` |
+| Port registers of `clk` after the tree | within 47.05 ps of the mean at every corner | within 19.4 ps at SS on placement estimates after the new step; not yet judged by sign-off (open) | `backend-10` | `98bd7e3` |
+| Detailed routing, latest | no violations | 0 violations after 8 iterations (2 h 07 min, 47.7 GB peak); no sign-off of this route | `backend-10` | `98bd7e3` |
+| Timing ECO on the routed database | repairs routed | repairs to -20.2 ps and +5.0 ps (estimates), 1,685 nets unrouted; the detailed route crashed in its connectivity check (open) | `backend-10` | `5dc9665` |
 | Setup at SS, routed | no negative slack | -53.8 ps, 218 endpoints, 3.54 ns in all (open) | `backend-9` | `7b22d6b` |
 | Hold, routed | no negative slack | -1.3 ps at FF, 7 endpoints (open) | `backend-9` | `7b22d6b` |
 | Per-stage slack, routed | every stage positive | 6 stages negative, worst `dm_s6` -53.8 ps (open) | `backend-9` | `7b22d6b` |
@@ -177,6 +180,13 @@ Open:
   report and physical-figures scripts separately; and the back end reads
   its two corners through a procedure of its own beside the single-corner
   one.
+- Weaknesses of the latest flow changes: the step that moves registers to
+  a nearer clock leaf runs in the ECO stage, not in the clock tree stage
+  where it belongs, so each changed clock net must be routed again; the
+  ECO stage reconnects one pin of each unrouted net so that the incremental
+  router counts it as changed, and whether that caused the router's
+  connectivity break was not tested; the ECO's retry on DRT-1231 has never
+  run.
 - The bench no longer checks that the RTL holds `scan_out` low in functional
   mode (commit `686ea91`), so no test shows it; equivalence leaves the scan
   outputs uncompared.
