@@ -1,234 +1,47 @@
-# Pumori-SDE timing ECO on the routed database
+# Pumori-SDE timing ECO on the routed database: the route of the repaired design
 
 source [file join [file dirname [info script]] backend.tcl]
 set ::clock_tree_built 1
-read_corner_stage 5_2_route
-set_dont_use $dont_use_cells
+read_corner_stage 5_3_eco_repair
 set block [ord::get_db_block]
 
-# Extract the routed wires
-# The kit has one set of extraction rules, so both corners read the same RC.
-proc read_routed_parasitics {spef} {
-  file delete $spef
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $spef
-  if {![file exists $spef]} {
-    stage_fail "extraction gave no parasitics"
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-}
-
-# Time changed nets on placement estimates until they are routed again
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 routed
-read_routed_parasitics $flow_dir/5_3_eco_routed.spef
-
-# Note every net's pins and where their cells stand
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-set before [net_signatures $block]
-
-# Note each cell's master, so that only new and resized cells move
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# Repair slew and capacitance, then setup, then hold, on the extracted wires.
-# Run backend-8 left 195 pins over the slew limit, one over the capacitance
-# limit, setup misses down to -95 ps at SS and hold misses down to -3.7 ps at FF.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-
-# Move each outlying register to the nearest sibling leaf of the clock tree
-# The tree builder clusters some registers of a gated branch with a leaf that
-# stands far from them: in run backend-10 a leaf of a support stage's clock gate
-# drove five registers beside it and two 48 um away, the registers whose clock
-# pins were over the 60 ps slew limit at TT in run backend-9. The tree stage
-# of run backend-10 had 43 registers more than 25 um from their leaf. Sibling
-# leaves, driven from the same net, share the latency up to their buffers, so
-# a register that moves to the nearest of them keeps its arrival. This runs
-# after the repairs, which do not touch clock nets.
-set sink_reach [ord::microns_to_dbu 25]
-set sink_gain [ord::microns_to_dbu 10]
-proc leaf_driver {net} {
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    return NULL
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return NULL
-  }
-  return [$driver getInst]
-}
-set siblings [dict create]
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+# Remove every signal and clock wire, and route the whole design again.
+# The repair stage runs in a session of its own, so that the extracted
+# parasitics do not stay in memory beside the router.
+# Run backend-10 first routed only the 1,685 changed nets, keeping the wires of
+# the others, in one incremental round of global and detailed routing. The
+# detailed router found pins outside the guides of clock nets whose registers
+# had moved to another leaf ("pin not visited"), its connectivity check
+# reported 12,571 breaks after the first iteration, and openroad ended with a
+# segmentation fault. A whole route from the same placement is the
+# route stage's proven recipe; with every unchanged cell in place, most nets
+# take the same global routes as before.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  set out [[$inst findITerm Y] getNet]
-  if {[leaf_driver $out] eq "NULL"} {
-    continue
-  }
-  dict lappend siblings [[[$inst findITerm A] getNet] getName] $inst
-}
-set rehomed 0
-dict for {parent buffers} $siblings {
-  if {[llength $buffers] < 2} {
-    continue
-  }
-  foreach buffer $buffers {
-    lassign [[$buffer findITerm Y] getAvgXY] - bx by
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]
-          || [[$iterm getMTerm] getName] ne "CLK"} {
-        continue
-      }
-      lassign [$iterm getAvgXY] - x y
-      set distance [expr {abs($x - $bx) + abs($y - $by)}]
-      if {$distance <= $sink_reach} {
-        continue
-      }
-      set best $buffer
-      set best_distance $distance
-      foreach other $buffers {
-        lassign [[$other findITerm Y] getAvgXY] - ox oy
-        set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
-        if {$other_distance < $best_distance} {
-          set best $other
-          set best_distance $other_distance
-        }
-      }
-      if {$best ne $buffer && $best_distance < $distance - $sink_gain} {
-        $iterm disconnect
-        $iterm connect [[$best findITerm Y] getNet]
-        stage_note "[[$iterm getInst] getName] moved from [$buffer getName] to [$best getName], [ord::dbu_to_microns $best_distance] um away instead of [ord::dbu_to_microns $distance]"
-        incr rehomed
-      }
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
-stage_note "$rehomed registers moved to a nearer sibling clock leaf"
+stage_note "$unrouted nets unrouted"
 
-# Load the global routes from the guides that the database holds, with the
-# routing layers and adjustments of the global routing stage, and follow the
-# changes from here on. The repairs run before this: with the routes loaded
-# ahead of them, repair_design stopped with EST-0104 (inconsistent parasitics
-# state) in run backend-10.
-# A first trial on the global-routing database of run backend-3 stopped with
-# GRT-0228 (edge usage over 40 times the capacity); on that of run backend-10
-# the start took 3 s, with or without the layer settings. The cause of the
-# first stop was not found.
+# Route globally with the layers and adjustments of the global routing stage.
+# Without -allow_congestion, the route stops here on overflow.
 set_routing_layers -signal $min_routing_layer-$max_signal_layer
 set_routing_layers -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
-global_route -start_incremental
+# No timing is estimated here: the detailed route of this design peaks near the
+# machine's memory, and the sign-off times the extracted result.
+global_route -congestion_report_file $::flow_dir/5_3_eco_congestion.rpt -congestion_iterations 100
 
-# Legalize with every unchanged cell locked, so that only new and resized
-# cells move and the wires of the other nets stay valid
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_legal_placement
-stage_note "[llength [$block getInsts]] cells, [dict size $masters_before] before the repairs, [llength $locked] left in place"
-
-# Unroute every net whose pins changed or moved
-set unrouted 0
-dict for {name pins} [net_signatures $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  # Reconnect one pin, so that the incremental router counts the net as
-  # changed even where the repairs made it before routing was loaded
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr unrouted
-}
-stage_note "$unrouted nets to route again"
-
-# Route the changed nets globally, from the guides of all the others, and then
-# in detail, keeping the wires of the other nets. On a small routed block such
-# a round kept 389 of 441 nets' wires. In run backend-10 the detailed router's
-# connectivity check broke on the net s_right_tdata[7] after its first
-# iteration and openroad crashed; the cause was not found.
+# Route in detail, up to the router's default of 64 iterations
 set route_iterations 64
-global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
-
-# The router can stop on a pin without an access point (DRT-1231) on a net that
-# was not touched. Such a net loses its wires too and the route runs again, at
-# most three times.
-set route_tries 3
-for {set try 1} {$try <= $route_tries} {incr try} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $flow_dir/5_3_eco_drc.rpt
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $try == $route_tries} {
-    stage_fail "detailed routing stopped: $message"
-  }
-  foreach {- pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      stage_fail "DRT-1231 names $pin, which is in no instance"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      stage_fail "DRT-1231 names $pin, which is on no net"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    stage_note "$pin had no access point: [$net getName] unrouted, try [expr {$try + 1}]"
-  }
-}
+detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $::flow_dir/5_3_eco_drc.rpt
 
 # Check the wires
 if {[check_antennas]} {
@@ -238,9 +51,6 @@ stage_note "[detailed_route_num_drvs] routing violations"
 if {![design_is_routed]} {
   stage_fail "the design has unrouted nets"
 }
-
-# Report timing on the new wires
-read_routed_parasitics $flow_dir/5_3_eco.spef
 
 global_connect
 finish_stage 5_3_eco supplies placement
