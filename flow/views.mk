@@ -5,11 +5,10 @@ final_sdc = constraints/pumori_sde_func.sdc
 views_sdc = constraints/pumori_sde_views.sdc $(final_sdc)
 
 # Fill
-# FILL_SOURCE names the routed database that fill starts from: the detailed
-# route by default, or 5_3_eco to take the timing ECO stage's. In run
-# backend-9 the ECO stage's route of 1,902 changed nets stood at 2.9 million
-# violations after 60% of its first iteration, and was stopped.
-export FILL_SOURCE ?= 5_2_route
+# FILL_SOURCE names the routed database that fill starts from: the timing ECO
+# stage's by default, or 5_2_route to leave the ECO out. The ECO repairs on
+# the extracted route and then routes the whole repaired design again.
+export FILL_SOURCE ?= 5_3_eco
 ifeq ($(filter $(FILL_SOURCE),5_2_route 5_3_eco),)
 $(error FILL_SOURCE must be 5_2_route or 5_3_eco, not $(FILL_SOURCE))
 endif

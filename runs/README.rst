@@ -238,6 +238,16 @@ the run's own reports at SS unless a column says otherwise.
      - 0 router violations after 8 iterations
      - 109,417 at synthesis, 134,603 after the ECO's repairs
      - \-
+   * - backend-11
+     - a870ceb, on the checkout and detailed route of run backend-10
+     - timing ECO (repairs on the extracted route, whole re-route), fill, GDS, views, ``signoff run --record`` and own checks; clocks group passes, SIGNOFF FAIL with slack and electrical open
+     - -61.2 before the ECO, -20.2 after its repairs (extracted wires), -54.9 at sign-off
+     - -3.34, -0.02, -1.66 at sign-off
+     - -4.2 before, +5.0 after the repairs, -3.7 at FF at sign-off
+     - none
+     - 0 router violations after 8 iterations; sign-off's routing and drc pass
+     - 134,603 after the ECO's repairs; 126,845 in the SLVT count
+     - 19,866 cells
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes

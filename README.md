@@ -9,30 +9,21 @@ thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
 **The block is not signed off.** The RTL is frozen at commit `0287413`,
-with one later fix (below). Run `backend-9` built the fixed RTL from a
-clean clone (commits `3dd3a2f` to `778cbc3`, see its record) through the
-full detailed route to a filled GDS, the hand-off views, a whole
-`signoff run --record` and the own checks; its figures below are the last
-sign-off. Setup misses by 53.8 ps at SS and hold by 1.3 ps at FF; ten pins
-over the slew limit, four clock pins over the clock-slew limit and the
-port-register skew are open. Every miss is in `signoff/pending` and
-`runs/backend-9.rst`.
+with one later fix (below). Run `backend-10` rebuilt the fixed RTL from a
+clean clone (commits `b55efed` to `5dc9665`) through the full detailed
+route, with the port registers of `clk` brought to the mean clock arrival
+by the clock tree stage. Run `backend-11` (commit `a870ceb`,
+`runs/backend-11.rst`) took that detailed route through the timing ECO,
+which repairs on the extracted wires and then routes the whole design
+again, to a filled GDS, the hand-off views, a whole `signoff run --record`
+and the own checks; its figures below are the last sign-off. The clocks
+group now passes. Setup misses by 54.9 ps at SS (110 endpoints), hold by
+3.7 ps at FF (7 endpoints), and 13 pins are over the slew limit. Every miss
+is in `signoff/pending` and `runs/backend-11.rst`.
 
-Run `backend-10` (commits `b55efed` to `5dc9665`, `runs/backend-10.rst`)
-rebuilt the design with two fixes for the clocks group: the clock tree stage
-brings the port registers within 19.4 ps of the mean clock arrival at SS
-(placement estimates), and the timing ECO stage moves 43 registers to a
-nearer clock leaf. Its detailed route ends with no violation. The ECO
-stage's repairs reach -20.2 ps and +5.0 ps on the extracted route, and it
-now routes the 1,685 changed nets incrementally. Its detailed route
-stopped after its first iteration: the router's connectivity check broke on
-the net `s_right_tdata[7]` and openroad ended with a segmentation fault. So
-run `backend-10` has no routed ECO, no fill, no GDS and no sign-off of its
-own; the cause of the break was not found.
+![Routed layout, run backend-11](runs/img/routed.png)
 
-![Routed layout, run backend-9](runs/img/routed.png)
-
-The picture shows run `backend-9` from its GDS: signal wires on M2 to M7
+The picture shows run `backend-11` from its GDS: signal wires on M2 to M7
 over the logic, the M7 straps and the M8 and M9 mesh, and the SRAMs without
 signal wires (the kit ships no layout for them).
 
@@ -71,29 +62,29 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Floorplan and scan check | pass | PASS: fixed outline, aspect 1.60, 53.1% at floorplan, 16 chains | `place-4` | `11361c4` |
 | Placed WNS at SS, `func` | >= -47 ps | -14.9 ps, TNS -0.15 ns | `backend-9` | `8869037` |
 | Per-stage slack before layout | every stage positive, arithmetic <= 235 ps to spare | PASS, 56.0 to 232.3 ps | `place-4` | `0287413` |
-| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-9` | `7b22d6b` |
+| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-11` | `a870ceb` |
 | Setup at SS after the clock tree | no negative slack | -47.0 ps, TNS -3.63 ns (placement estimates) | `backend-9` | `7b22d6b` |
 | Per-stage slack after the clock tree | every stage positive, arithmetic <= 235 ps to spare | 5 stages negative by 8.9 to 33.2 ps, none above 235 ps (open) | `backend-3` | `0287413` |
-| Clock insertion and skew at the registers | recorded | `clk` 415.2 to 628.0 ps over 22,991 sinks (skew 212.8 ps) on the extracted route; `pclk` 118.2 to 128.5 ps | `backend-9` | `7b22d6b` |
-| SLVT share | <= 28% | 11.92% of 125,898 cells | `backend-9` | `7b22d6b` |
+| Clock insertion and skew at the registers | recorded | `clk` 414.1 to 609.7 ps over 22,991 sinks (mean 505.6 ps, skew 195.6 ps) on the extracted route; `pclk` 119.4 to 131.8 ps | `backend-11` | `a870ceb` |
+| SLVT share | <= 28% | 11.99% of 126,845 cells; the failing input (a third of the cells SLVT) fails the check | `backend-11` | `a870ceb` |
 | Setup at SS at global routing | no negative slack | -63.1 ps, TNS -7.47 ns after repair and the last incremental route (open) | `backend-9` | `7b22d6b` |
 | Hold after repair | no negative slack | +4.3 ps at global routing, both corners | `backend-9` | `7b22d6b` |
 | Global-route overflow | none | none | `backend-9` | `7b22d6b` |
 | Detailed routing | no violations | 1 M2 spacing marker after 64 iterations (2 h 22 min, 47.8 GB peak); sign-off's routing and drc groups pass (open) | `backend-9` | `7b22d6b` |
-| Port registers of `clk` after the tree | within 47.05 ps of the mean at every corner | within 19.4 ps at SS on placement estimates after the new step; not yet judged by sign-off (open) | `backend-10` | `98bd7e3` |
-| Detailed routing, latest | no violations | 0 violations after 8 iterations (2 h 07 min, 47.7 GB peak); no sign-off of this route | `backend-10` | `98bd7e3` |
-| Timing ECO on the routed database | repairs routed | repairs to -20.2 ps and +5.0 ps (estimates), 1,685 nets unrouted; the detailed route crashed in its connectivity check (open) | `backend-10` | `5dc9665` |
-| Setup at SS, routed | no negative slack | -53.8 ps, 218 endpoints, 3.54 ns in all (open) | `backend-9` | `7b22d6b` |
-| Hold, routed | no negative slack | -1.3 ps at FF, 7 endpoints (open) | `backend-9` | `7b22d6b` |
-| Per-stage slack, routed | every stage positive | 6 stages negative, worst `dm_s6` -53.8 ps (open) | `backend-9` | `7b22d6b` |
-| Utilization of the final database | recorded | 60.7% of the core, cells and macros, fill left out | `backend-9` | `7b22d6b` |
-| Final netlist against the synthesized one | proved equal | PASS | `backend-9` | `7b22d6b` |
-| Final netlist against the RTL | proved equal | PASS, the rtl group with the RTL fix of `e9866a8` | `backend-9` | `7b22d6b` |
-| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-9` | `7b22d6b` |
-| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-9` | `7b22d6b` |
-| Power and IR drop at SS | recorded, drop <= 3% | 87.90 mW; ir PASS | `backend-9` | `7b22d6b` |
-| DRC, LVS, electrical, clocks | sign-off | drc and lvs pass; electrical open (10 slew pins at SS, worst 336.9 ps); clocks open (port skew 83.7 ps at SS, clock-pin slew 113.9 ps at TT on 4 pins) | `backend-9` | `7b22d6b` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass; rtl fails only on its stale pending row, now removed; slack, clocks and electrical open | `backend-9` | `7b22d6b` |
+| Port registers of `clk` | within 47.05 ps of the mean at every corner | PASS, sign-off's clocks group on the routed layout | `backend-11` | `a870ceb` |
+| Detailed routing, latest | no violations | 0 violations after 8 iterations of the ECO's route (2 h 04 min, 47.8 GB peak); sign-off's routing and drc groups pass | `backend-11` | `a870ceb` |
+| Timing ECO on the routed database | repairs kept through the route | repairs to -20.2 ps and +5.0 ps on the extracted wires; the whole re-route after them loses the setup and slew gain (open) | `backend-11` | `a870ceb` |
+| Setup at SS, routed | no negative slack | -54.9 ps, 110 endpoints, 1.66 ns in all (open) | `backend-11` | `a870ceb` |
+| Hold, routed | no negative slack | -3.7 ps at FF, 7 endpoints (open) | `backend-11` | `a870ceb` |
+| Per-stage slack, routed | every stage positive | 6 stages negative, worst `dm_s6` -54.9 ps (open) | `backend-11` | `a870ceb` |
+| Utilization of the final database | recorded | 60.8% of the core, cells and macros, fill left out | `backend-11` | `a870ceb` |
+| Final netlist against the synthesized one | proved equal | PASS | `backend-11` | `a870ceb` |
+| Final netlist against the RTL | proved equal | PASS, the rtl group; 1 of 71,289 compare points rests on 20,000 random cycles | `backend-11` | `a870ceb` |
+| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-11` | `a870ceb` |
+| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-11` | `a870ceb` |
+| Power and IR drop at SS | recorded, drop <= 3% | 88.11 mW; ir PASS | `backend-11` | `a870ceb` |
+| DRC, LVS, electrical, clocks | sign-off | drc, lvs and clocks pass; electrical open (13 slew pins at SS, worst 389.0 ps) | `backend-11` | `a870ceb` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass; clocks fails only on its stale pending row, now removed; slack and electrical open | `backend-11` | `a870ceb` |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
 is the frozen RTL and whose bench has the scenes added after the freeze. The
@@ -127,37 +118,40 @@ Closed in this version:
   layout of run `backend-9` the rtl comparison, equivalence, gate-level
   runs, crossings, structure, placement, grid, macros, power, IR drop,
   constraints, coverage and mutants pass too.
+- The own SLVT check's failing input, which makes a third of the cells
+  SLVT, fails the check on this design's database (run `backend-11`).
+- Clocks (run `backend-11`): every item of sign-off's clocks group passes,
+  the port registers of `clk` within the band at every corner and every
+  clock pin within the 60 ps slew limit at TT. The clock tree stage delays
+  the early port registers and moves the late ones up the tree, and the ECO
+  stage moves registers that stood far from their clock leaf.
 
 Open:
 
-- Timing. Setup at SS is -53.8 ps on the routed layout of run `backend-9`
-  (218 endpoints), from the dense ring SRAMs' read data into the lanes'
-  `dm_s6_difference` and through the arg-min's `dm_s7_cost`; six stages of
-  the per-stage table are negative. Hold misses by 1.3 ps at FF on 7
-  endpoints.
-- The timing ECO stage (`flow/eco.tcl`) repairs on the extracted route of
-  run `backend-10` to -20.2 ps and +5.0 ps (on estimates for the changed
-  nets). It now routes only the changed nets, from the guides of the
-  others, after a round on a small block kept 389 of 441 nets' wires;
-  but in run `backend-10` the detailed router's connectivity check broke
-  on the net `s_right_tdata[7]` after its first iteration and openroad
-  crashed (segmentation fault). The cause was not found. Fill therefore
-  still takes the detailed route by default.
-- Electrical: 10 pins over the slew limit at SS in run `backend-9`, worst
-  336.9 ps, at clock gates' test enables on the scan enable's buffer chains;
-  the ECO stage's `repair_design` with margins is meant to clear them.
-- Clocks: port-register skew of `clk` was 83.7 ps at SS against 47.05 in run
-  `backend-9`; the ungated input registers arrived early and the registers
-  behind clock gates late. The clock tree stage now delays the early ones
-  and moves the late ones up the tree (run `backend-10`: 73 delay buffers,
-  16 moved pins, all within 19.4 ps of the mean at SS on placement
-  estimates), and the ECO stage moves registers that stand far from their
-  clock leaf, which caused the four clock pins at 113.9 ps of slew at TT
-  (limit 60). Neither has been judged by sign-off on a routed layout yet.
-- The own SLVT check's failing input now moves cells to SLVT until a third
-  are, so that it crosses the 28% limit at any cell count; its fixed set of
-  masters gave 27.78% in run `backend-9`, so that check was not seen to fail
-  there. The new input has not yet run on this design's database.
+- Timing. Setup at SS is -54.9 ps on the layout of run `backend-11` (110
+  endpoints, 1.66 ns in all), from the dense ring SRAMs' read data into the
+  lanes' `dm_s6_difference`; the SRAM pin's long wire costs most of it.
+  Hold misses by 3.7 ps at FF on 7 endpoints in `u_front.u_sup_left_pipe`.
+  The per-stage table is in `runs/backend-11.rst`.
+- The `rst_n` bound. The path from `rst_n` to the first stage of the core
+  reset synchronizer misses by 20.2 ps at SS, though its wire and cells take
+  31 ps: the port's 400 ps budget counts from the clock arrival at the
+  reference pin that `at_mean_arrival` picks (505 ps), while
+  `set_max_delay 941 -ignore_clock_latency` counts from 0. The bound is the
+  constraint's mistake. Its fix changes what every back-end stage reads, so
+  it waits for the next whole back-end run.
+- The timing ECO (`flow/eco_repair.tcl`, `flow/eco.tcl`) repairs on the
+  extracted route, to -20.2 ps and +5.0 ps in run `backend-11` with only
+  the `rst_n` endpoint left, and then routes the whole design again in a
+  fresh session. The new route changes the wires of the nets that the
+  repairs did not touch, so the setup gain and the slew repairs are lost
+  (-54.9 ps and 13 slew pins after it). An incremental route that keeps the
+  other nets' wires crashed in run `backend-10` (the router's connectivity
+  check broke and openroad ended with a segmentation fault); its cause was
+  not found.
+- Electrical: 13 pins over the 320 ps slew limit at SS in run `backend-11`,
+  worst 389.0 ps at `u_support.sm_s1_verify_word[187]`, on data nets and
+  one scan-data input; none is on the scan enable's chains any more.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
 - One mutant survives: a line-buffer SRAM enable held high, which changes
@@ -182,11 +176,11 @@ Open:
   one.
 - Weaknesses of the latest flow changes: the step that moves registers to
   a nearer clock leaf runs in the ECO stage, not in the clock tree stage
-  where it belongs, so each changed clock net must be routed again; the
-  ECO stage reconnects one pin of each unrouted net so that the incremental
-  router counts it as changed, and whether that caused the router's
-  connectivity break was not tested; the ECO's retry on DRT-1231 has never
-  run.
+  where it belongs; and the ECO's whole re-route gives up the repairs'
+  timing gain, as above.
+- Sign-off's rtl group passes with 1 of 71,289 compare points
+  (`u_support.next_stop[10]`) resting on 20,000 random cycles, not on a
+  proof.
 - The bench no longer checks that the RTL holds `scan_out` low in functional
   mode (commit `686ea91`), so no test shows it; equivalence leaves the scan
   outputs uncompared.
@@ -204,7 +198,7 @@ Open:
 | `make views` | Every stage to the routed, filled layout, its GDS and the hand-off views in `build/flow/views` |
 | `make signoff` | `make views`, then `signoff run signoff/pumori_sde.toml` and the own checks |
 | `make flow-image` | A picture of the routed layout from the final GDS, in `build/flow/6_final.png` |
-| `make views FILL_SOURCE=5_3_eco` | `make views` with fill taken from the timing ECO stage, whose route crashed in run `backend-10` |
+| `make views FILL_SOURCE=5_2_route` | `make views` with fill taken from the detailed route, leaving the timing ECO out |
 | `make own DB=...` | The own checks on a database: scan shift, four-state simulation, matcher fanout, per-stage slack, SLVT share, physical figures, and each check's failing input |
 
 `build/` holds every built file and is never committed. Each flow stage
