@@ -70,20 +70,29 @@ set_output_delay {*}$apb_clock -max 330 [get_ports {scan_out[0]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[0]}]
 
 # Resets
-set_input_delay {*}$core_clock -max 400 [get_ports rst_n]
+set reset_budget 400
+set_input_delay {*}$core_clock -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$apb_clock -max 400 [get_ports apb_presetn]
+set_input_delay {*}$apb_clock -max $reset_budget [get_ports apb_presetn]
 set_input_delay {*}$apb_clock -min 0 [get_ports apb_presetn]
 
 # Reset exceptions
+# Each reset port's budget counts from the clock arrival at the reference pin
+# that at_mean_arrival picks, near the mean arrival, and -ignore_clock_latency
+# leaves that arrival in the path. A bound of one period alone then leaves the
+# period less the mean arrival and the budget: in run backend-11, 941 ps left
+# 36 ps, 11 ps after the setup time, for a path of 31 ps from rst_n. So each
+# bound adds the mean arrival and the budget to the period. The mean is the
+# slow corner's, or that of the only corner, as the timer sees it when the
+# constraints are read, so the bound is about one period after the budget.
 # rst_n is asynchronous and feeds only the first stage of its synchronizer.
-# Bound it by one clk period without clock latency.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+# Bound it by one clk period from the end of its budget.
+set_max_delay [expr {941 + [mean_clock_arrival clk slow] + $reset_budget}] -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer absorbs any hold miss on rst_n.
 set_false_path -hold -from [get_ports rst_n]
 # apb_presetn is asynchronous and feeds only the first stage of its synchronizer.
-# Bound it by one pclk period without clock latency.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
+# Bound it by one pclk period from the end of its budget.
+set_max_delay [expr {10000 + [mean_clock_arrival pclk slow] + $reset_budget}] -ignore_clock_latency -from [get_ports apb_presetn]
 # The synchronizer absorbs any hold miss on apb_presetn.
 set_false_path -hold -from [get_ports apb_presetn]
 

@@ -52,14 +52,17 @@ set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Reset exceptions
+# As in the functional mode, each bound adds the mean clock arrival and the
+# port's budget to the period, since the budget counts from a reference pin's
+# clock arrival that -ignore_clock_latency leaves in the path.
 # rst_n is asynchronous and feeds only the first stage of its synchronizer.
-# Bound it by one shift period without clock latency.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
+# Bound it by one shift period from the end of its budget.
+set_max_delay [expr {5000 + [mean_clock_arrival clk slow] + 2000}] -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer absorbs any hold miss on rst_n.
 set_false_path -hold -from [get_ports rst_n]
 # apb_presetn is asynchronous and feeds only the first stage of its synchronizer.
-# Bound it by one shift period without clock latency.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_presetn]
+# Bound it by one shift period from the end of its budget.
+set_max_delay [expr {5000 + [mean_clock_arrival pclk slow] + 2000}] -ignore_clock_latency -from [get_ports apb_presetn]
 # The synchronizer absorbs any hold miss on apb_presetn.
 set_false_path -hold -from [get_ports apb_presetn]
 
