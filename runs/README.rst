@@ -248,6 +248,16 @@ the run's own reports at SS unless a column says otherwise.
      - 0 router violations after 8 iterations; sign-off's routing and drc pass
      - 134,603 after the ECO's repairs; 126,845 in the SLVT count
      - 19,866 cells
+   * - sdc-reset
+     - 181d1ae, on the layout of run backend-11
+     - sign-off's sdc, constrained, exceptions, clocks and slack groups with the new reset bounds; the first four pass
+     - -54.9
+     - -1.64
+     - -3.7 at FF
+     - \-
+     - \-
+     - \-
+     - \-
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes

@@ -144,8 +144,18 @@ port's arrival is that pin's clock arrival (505.3 ps) plus 400 ps, while
 So the bound, meant as one period from the port, leaves 941 ps less the
 mean clock arrival and the budget. The miss is the constraint's, not the
 layout's. The same holds for ``apb_presetn``, whose bound of 10 ns leaves
-ample room. Changing the bound changes the constraints that every back-end
-stage reads, so it waits for the next whole back-end run.
+ample room.
+
+Commit ``181d1ae`` adds the mean clock arrival and the budget to each reset
+port's bound, in both modes. Run ``sdc-reset`` ran ``signoff run
+signoff/pumori_sde.toml --only sdc,constrained,exceptions,slack,clocks -j
+3`` in a clone of that commit, on this run's layout (29 minutes). The
+sdc, constrained, exceptions and clocks groups pass; the bounds read as
+1.815 ns for ``rst_n`` and 10.518 ns for ``apb_presetn`` at SS, and setup at
+SS misses on 109 endpoints by 1.636 ns in all, ``rst_n`` no longer among
+them. The constraints are an input of every back-end stage, so the next
+``make signoff`` builds the back end again with them; this run's layout was
+built with the old bound.
 
 Own checks
 ----------

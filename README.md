@@ -19,7 +19,9 @@ again, to a filled GDS, the hand-off views, a whole `signoff run --record`
 and the own checks; its figures below are the last sign-off. The clocks
 group now passes. Setup misses by 54.9 ps at SS (110 endpoints), hold by
 3.7 ps at FF (7 endpoints), and 13 pins are over the slew limit. Every miss
-is in `signoff/pending` and `runs/backend-11.rst`.
+is in `signoff/pending` and `runs/backend-11.rst`. Commit `181d1ae` then
+corrected the bounds of the two reset ports (see Open); the back end has not
+been rebuilt with them.
 
 ![Routed layout, run backend-11](runs/img/routed.png)
 
@@ -133,13 +135,18 @@ Open:
   lanes' `dm_s6_difference`; the SRAM pin's long wire costs most of it.
   Hold misses by 3.7 ps at FF on 7 endpoints in `u_front.u_sup_left_pipe`.
   The per-stage table is in `runs/backend-11.rst`.
-- The `rst_n` bound. The path from `rst_n` to the first stage of the core
-  reset synchronizer misses by 20.2 ps at SS, though its wire and cells take
-  31 ps: the port's 400 ps budget counts from the clock arrival at the
-  reference pin that `at_mean_arrival` picks (505 ps), while
-  `set_max_delay 941 -ignore_clock_latency` counts from 0. The bound is the
-  constraint's mistake. Its fix changes what every back-end stage reads, so
-  it waits for the next whole back-end run.
+- The reset bounds. In run `backend-11` the path from `rst_n` to the first
+  stage of the core reset synchronizer missed by 20.2 ps at SS, though its
+  wire and cells take 31 ps: the port's 400 ps budget counts from the clock
+  arrival at the reference pin that `at_mean_arrival` picks (505 ps), and
+  `set_max_delay 941 -ignore_clock_latency` keeps that arrival in the path.
+  Commit `181d1ae` adds the mean clock arrival and the budget to each reset
+  port's bound, in both modes. Sign-off's sdc, constrained, exceptions,
+  clocks and slack groups on the layout of run `backend-11` with the new
+  constraints (run `sdc-reset`) pass the first four, and the `rst_n` path
+  leaves the misses (109 setup endpoints at SS). The back end has not been
+  rebuilt with them: the constraints are an input of every back-end stage,
+  so the next `make signoff` runs them all again.
 - The timing ECO (`flow/eco_repair.tcl`, `flow/eco.tcl`) repairs on the
   extracted route, to -20.2 ps and +5.0 ps in run `backend-11` with only
   the `rst_n` endpoint left, and then routes the whole design again in a
