@@ -196,5 +196,11 @@ Not run
 -------
 
 Synthesis to the detailed route did not run again in this run; their
-figures are those of run ``backend-10``. No incremental detailed route was
-tried.
+figures are those of run ``backend-10``. No incremental detailed route of
+this design was tried. A probe on the routed ORFS ``gcd`` block for ASAP7
+(not committed) buffered two nets and moved one register to another clock
+leaf before opening the incremental global route, destroyed the changed
+nets' wires, and routed in detail, once with a pin of each changed net
+reconnected and once without: both ended with no violation and no
+connectivity error, so the break of run ``backend-10`` does not show at
+that size.

@@ -155,7 +155,11 @@ Open:
   (-54.9 ps and 13 slew pins after it). An incremental route that keeps the
   other nets' wires crashed in run `backend-10` (the router's connectivity
   check broke and openroad ended with a segmentation fault); its cause was
-  not found.
+  not found. A probe on a small routed block (not committed) made the same
+  kinds of change ahead of the incremental route, two buffered nets and a
+  register moved to another clock leaf, with and without a reconnected pin
+  on each changed net, and both routed without error, so the break is not
+  reproduced at that size.
 - Electrical: 13 pins over the 320 ps slew limit at SS in run `backend-11`,
   worst 389.0 ps at `u_support.sm_s1_verify_word[187]`, on data nets and
   one scan-data input; none is on the scan enable's chains any more.
