@@ -288,3 +288,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - ci-8
+     - 376a193
+     - ``.ci/run`` on a fresh clone with an empty HOME, 31 minutes, with the new reset bounds; early sign-off's sdc, constrained and exceptions groups pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
