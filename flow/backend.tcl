@@ -38,3 +38,24 @@ proc read_corner_stage {name} {
   read_constraints $::constraints_dir/pumori_sde_flow.sdc
   source $::kit_dir/setRC.tcl
 }
+
+# Routing layers and global routing adjustments, for every stage that routes.
+# The detailed router reads only the layers.
+proc set_routing_settings {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_signal_layer
+  set_routing_layers -clock $::min_clock_layer-$::max_signal_layer
+  set_global_routing_layer_adjustment $::min_routing_layer-$::max_signal_layer $::routing_adjustment
+  set_global_routing_layer_adjustment M2 $::m2_adjustment
+}
+
+# Route in detail, up to the router's default of 64 iterations, and check the wires
+proc route_in_detail {stage} {
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::flow_dir/${stage}_drc.rpt
+  if {[check_antennas]} {
+    stage_fail "antenna violations after detailed routing"
+  }
+  stage_note "[detailed_route_num_drvs] routing violations"
+  if {![design_is_routed]} {
+    stage_fail "the design has unrouted nets"
+  }
+}

@@ -13,9 +13,10 @@ set block [ord::get_db_block]
 # detailed router found pins outside the guides of clock nets whose registers
 # had moved to another leaf ("pin not visited"), its connectivity check
 # reported 12,571 breaks after the first iteration, and openroad ended with a
-# segmentation fault. A whole route from the same placement is the
-# route stage's proven recipe; with every unchanged cell in place, most nets
-# take the same global routes as before.
+# segmentation fault. A whole route from the same placement is the route
+# stage's recipe. It gives up the repairs' timing gain: in run backend-11 the
+# repairs reached -20.2 ps on the old wires and sign-off found -54.9 ps and 13
+# slew misses on the new ones.
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -31,26 +32,11 @@ stage_note "$unrouted nets unrouted"
 
 # Route globally with the layers and adjustments of the global routing stage.
 # Without -allow_congestion, the route stops here on overflow.
-set_routing_layers -signal $min_routing_layer-$max_signal_layer
-set_routing_layers -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
-set_global_routing_layer_adjustment M2 $m2_adjustment
 # No timing is estimated here: the detailed route of this design peaks near the
 # machine's memory, and the sign-off times the extracted result.
+set_routing_settings
 global_route -congestion_report_file $::flow_dir/5_3_eco_congestion.rpt -congestion_iterations 100
-
-# Route in detail, up to the router's default of 64 iterations
-set route_iterations 64
-detailed_route -droute_end_iter $route_iterations -verbose 1 -output_drc $::flow_dir/5_3_eco_drc.rpt
-
-# Check the wires
-if {[check_antennas]} {
-  stage_fail "antenna violations after the ECO"
-}
-stage_note "[detailed_route_num_drvs] routing violations"
-if {![design_is_routed]} {
-  stage_fail "the design has unrouted nets"
-}
+route_in_detail 5_3_eco
 
 global_connect
 finish_stage 5_3_eco supplies placement

@@ -6,10 +6,7 @@ read_corner_stage 4_1_cts
 set_dont_use $dont_use_cells
 
 # Set the routing layers
-set_routing_layers -signal $min_routing_layer-$max_signal_layer
-set_routing_layers -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $routing_adjustment
-set_global_routing_layer_adjustment M2 $m2_adjustment
+set_routing_settings
 
 # Route and report congestion
 global_route -congestion_report_file $::flow_dir/5_1_congestion.rpt -congestion_iterations 100
