@@ -288,6 +288,16 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - ci-7
+     - 7283235
+     - ``.ci/run`` on a fresh clone with an empty HOME, 34 minutes, after the backend-11 record
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - ci-8
      - 376a193
      - ``.ci/run`` on a fresh clone with an empty HOME, 31 minutes, with the new reset bounds; early sign-off's sdc, constrained and exceptions groups pass

@@ -18,7 +18,8 @@ Stage                                  Minutes
 =====================================  ========
 ECO repair (extraction, repairs,       5
 clock-leaf step, legalization)
-ECO route, global                      about 6
+ECO route: loading, unrouting and      about 4
+global routing
 ECO route, detailed                    124
 Fill, final database, GDS, views       7
 ``signoff run`` with ``--record``      42

@@ -20,8 +20,11 @@ and the own checks; its figures below are the last sign-off. The clocks
 group now passes. Setup misses by 54.9 ps at SS (110 endpoints), hold by
 3.7 ps at FF (7 endpoints), and 13 pins are over the slew limit. Every miss
 is in `signoff/pending` and `runs/backend-11.rst`. Commit `181d1ae` then
-corrected the bounds of the two reset ports (see Open); the back end has not
-been rebuilt with them.
+corrected the bounds of the two reset ports (see Open), and commit
+`f896c81` moved the routing settings and the detailed route with its checks
+of three back-end stages into shared procedures; the back end has not been
+rebuilt with either. The new procedures were only loaded into openroad and
+the settings procedure called on a database; no route has run through them.
 
 ![Routed layout, run backend-11](runs/img/routed.png)
 
