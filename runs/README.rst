@@ -308,3 +308,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - ci-9
+     - d03e719
+     - ``.ci/run`` on a fresh clone with an empty HOME, 30 minutes, with the shared routing procedures
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
