@@ -10,6 +10,9 @@ set gate_cluster 16
 set clock_buffer BUFx12_ASAP7_75t_L
 set trunk_buffers 4
 set hold_margin 5
+# Setup margin of the repair on global routes, kept for the detailed route's
+# changes of layer and its detours
+set route_setup_margin 10
 
 # Read both corners from the clock tree on, so that hold is repaired at the
 # fast corner while setup is repaired at the slow one.

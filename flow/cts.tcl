@@ -167,6 +167,76 @@ foreach inst [$block getInsts] {
 }
 stage_note "moved $moved_leaves leaf clock buffers to the centre of their registers"
 
+# Move each outlying register to the nearest sibling leaf of the clock tree
+# The tree builder clusters some registers of a gated branch with a leaf that
+# stands far from them: in run backend-10 a leaf of a support stage's clock gate
+# drove five registers beside it and two 48 um away, the registers whose clock
+# pins were over the 60 ps slew limit at TT in run backend-9. The tree stage
+# of run backend-10 had 43 registers more than 25 um from their leaf. Sibling
+# leaves, driven from the same net, share the latency up to their buffers, so
+# a register that moves to the nearest of them keeps its arrival. The step
+# runs here, before any route, so that no later stage changes a clock net.
+set sink_reach [ord::microns_to_dbu 25]
+set sink_gain [ord::microns_to_dbu 10]
+proc leaf_driver {net} {
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+set siblings [dict create]
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {[leaf_driver $out] eq "NULL"} {
+    continue
+  }
+  dict lappend siblings [[[$inst findITerm A] getNet] getName] $inst
+}
+set rehomed 0
+dict for {parent buffers} $siblings {
+  if {[llength $buffers] < 2} {
+    continue
+  }
+  foreach buffer $buffers {
+    lassign [[$buffer findITerm Y] getAvgXY] - bx by
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]
+          || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr {abs($x - $bx) + abs($y - $by)}]
+      if {$distance <= $sink_reach} {
+        continue
+      }
+      set best $buffer
+      set best_distance $distance
+      foreach other $buffers {
+        lassign [[$other findITerm Y] getAvgXY] - ox oy
+        set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne $buffer && $best_distance < $distance - $sink_gain} {
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        stage_note "[[$iterm getInst] getName] moved from [$buffer getName] to [$best getName], [ord::dbu_to_microns $best_distance] um away instead of [ord::dbu_to_microns $distance]"
+        incr rehomed
+      }
+    }
+  }
+}
+stage_note "$rehomed registers moved to a nearer sibling clock leaf"
+
 # Buffer the long SRAM clock wires, then legalize the tree buffers
 repair_clock_nets
 estimate_parasitics -placement

@@ -24,8 +24,20 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::flow_dir/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -skip_last_gasp
+
+# Repair setup on every failing endpoint, with a margin for the detailed route.
+# In run backend-11 the repair here worked on the worst tenth of 1,820 failing
+# endpoints, held at -63.0 ps by the reset input's bound, and left 347 of them;
+# the ECO on the extracted wires then closed every data path with 154 resized
+# cells and 20 buffers. Two detailed routes of the same netlist put the SRAM
+# read paths 35 ps apart.
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair slew and capacitance again on the nets that the timing repair made.
+# In run backend-11 sign-off found 13 pins over the slew limit after detailed
+# routing, up to 389 ps against the 256 ps that the margin above aims at.
+repair_design -slew_margin 20 -cap_margin 10
 
 # Let the last pass end with overflow, which the congestion report then locates.
 # Hold buffers added at global routing overflowed it in the first back-end pass.
