@@ -6,8 +6,8 @@ views_sdc = constraints/pumori_sde_views.sdc $(final_sdc)
 
 # Fill
 # FILL_SOURCE names the routed database that fill starts from: the timing ECO
-# stage's by default, or 5_2_route to leave the ECO out. The ECO repairs on
-# the extracted route and then routes the whole repaired design again.
+# stage's by default, or 5_2_route to leave the ECO out. The ECO swaps cells
+# to other threshold voltages on the extracted route and keeps every wire.
 export FILL_SOURCE ?= 5_3_eco
 ifeq ($(filter $(FILL_SOURCE),5_2_route 5_3_eco),)
 $(error FILL_SOURCE must be 5_2_route or 5_3_eco, not $(FILL_SOURCE))
