@@ -260,9 +260,11 @@ register tree, not on a separate macro tree. Once the tree is built, the
 registers on paths from and to the ``clk`` ports are brought within 20 ps of
 the mean clock arrival at SS, by delay buffers in front of early ones and by
 moving late ones, or their clock gates, one level up the tree, since the port
-budgets count from that mean. The timing ECO stage moves a register whose
-clock leaf stands more than 25 um away to a nearer leaf of the same branch.
-Matcher registers with more than
+budgets count from that mean. Before that, the clock tree stage moves a
+register whose clock leaf stands more than 25 um away to a nearer leaf of the
+same branch. The timing ECO on the routed database only swaps cells to their
+twins of another threshold voltage, which keep every wire. Matcher registers
+with more than
 24 loads are cloned next to their loads ahead of placement repair, and again by
 a scripted back-end stage once the clock gates are split. The netlist keeps
 register names so that equivalence covers the copies. SLVT is

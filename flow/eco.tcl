@@ -37,117 +37,169 @@ set wires_before [dict create]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    dict set wires_before [$net getName] [$wire getLength]
+    dict set wires_before [$net getName] [list [$wire length] [$wire count]]
   }
 }
 
-# The repair's cell swaps call back into the global router, which crashes in
-# a session that has no global routes (signal 11 in the router's dirty-net
-# callback). A global route in memory gives the callbacks their nets; it
-# writes no guide and changes no wire.
-set_routing_settings
-global_route -allow_congestion -congestion_iterations 30
-
-# Extract the routed wires
-# The kit has one set of extraction rules, so both corners read the same RC.
-define_process_corner -ext_model_index 0 routed
-set spef $flow_dir/5_3_eco_routed.spef
-file delete $spef
-extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-write_spef $spef
-if {![file exists $spef]} {
-  stage_fail "extraction gave no parasitics"
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-proc report_timing_state {} {
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-  report_check_types -max_slew -max_capacitance -violators
-}
-report_timing_state
-
-# Repair setup by threshold-voltage swaps alone, on every failing endpoint
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap -skip_last_gasp
-report_timing_state
-
-# Repair hold the same way: a cell on a failing path at FF goes to its slower
-# twin, SLVT to LVT or LVT to RVT, where its setup slack at SS allows.
-# Run backend-11 ended at -3.7 ps at FF on seven endpoints, on paths of two
-# or three cells with an SLVT cell among them.
-set hold_goal 2.0
-set hold_setup_reserve 20.0
-set hold_rounds 6
-proc slower_twin {master} {
-  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} {
-    return $twin
+# Read the extracted route, which its own session wrote. The parasitics are
+# read again after each round of swaps, before its result is judged; every
+# wire is unchanged, so they still hold.
+proc read_route_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::flow_dir/5_2_route.spef
   }
-  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
-    return $twin
-  }
-  return ""
+  report_parasitic_annotation
 }
-# {endpoint slack pins} of each endpoint whose worst hold path is under the goal. The path
-# objects are read out first, since a later slack query clears them.
-proc failing_hold_paths {margin} {
+
+# {endpoint slack pins} of each endpoint whose worst path is under the goal,
+# as the timer's pin objects. The path objects are read out first, since a
+# later slack query clears them.
+proc failing_paths {delay goal} {
   set paths {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max $margin] {
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $goal] {
     set pins {}
     foreach point [get_property $path_end points] {
-      lappend pins [get_full_name [get_property $point pin]]
+      lappend pins [get_property $point pin]
     }
-    lappend paths [list [get_full_name [get_property $path_end endpoint]] \
-      [get_property $path_end slack] $pins]
+    lappend paths [list [get_property $path_end endpoint] [get_property $path_end slack] $pins]
   }
   return $paths
 }
-set hold_swapped 0
-for {set round 1} {$round <= $hold_rounds} {incr round} {
-  set paths [failing_hold_paths $hold_goal]
-  set round_swaps 0
-  foreach path $paths {
-    lassign $path endpoint slack pins
-    set end_pin [get_pins -quiet $endpoint]
-    if {$end_pin eq ""} {
-      set end_pin [get_ports $endpoint]
+
+# Worst slack, failing endpoints and their total from a fresh path search.
+# The timer's worst-slack report gave -1,066.9 ps after a single swap in a
+# probe on the backend-11 route, while the path search found the same worst
+# path as before the swap.
+proc report_timing_state {step} {
+  foreach {delay check} {max setup min hold} {
+    set worst 0.0
+    set total 0.0
+    set paths [failing_paths $delay 0]
+    foreach path $paths {
+      set worst [expr {min($worst, [lindex $path 1])}]
+      set total [expr {$total + [lindex $path 1]}]
     }
-    foreach name $pins {
-      set pin [get_pins -quiet $name]
-      if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    stage_note [format "%s: %s %.1f ps, %d endpoints, %.1f ps in all" $step $check $worst [llength $paths] $total]
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+proc worst_setup_slack {} {
+  return [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
+}
+
+# The twin one step faster (RVT, LVT, SLVT) or slower, if the library has it
+proc vt_twin {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master - family vt]} {
+    return ""
+  }
+  set index [lsearch {R L SL} $vt]
+  incr index [expr {$direction eq "faster" ? 1 : -1}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  set twin $family[lindex {R L SL} $index]
+  if {[get_lib_cells -quiet $twin] eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# Swap through the timer's own network edit, so that it times the new cell.
+# The resizer's repair_timing is not used: its swaps removed the wires of the
+# swapped cells' nets in a probe on the backend-11 route, which the check at
+# the end of this stage caught.
+proc swap_cell {pin master} {
+  sta::replace_cell_cmd [$pin instance] [lindex [get_lib_cells $master] 0]
+}
+
+# One round over the endpoints under the goal: each logic cell on an
+# endpoint's worst path moves one step faster for setup, or slower for hold,
+# until the endpoint meets the goal. A swap stays only if the other check
+# keeps its slack on that cell: hold at least hold_goal (or what it had) after
+# a setup swap, and setup at least hold_setup_reserve before and 0 after a
+# hold swap, and only if the endpoint gains.
+proc swap_round {delay goal} {
+  set direction [expr {$delay eq "max" ? "faster" : "slower"}]
+  set other [expr {$delay eq "max" ? "slack_min" : "slack_max"}]
+  set own [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
+  set swaps 0
+  foreach path [failing_paths $delay $goal] {
+    lassign $path end_pin slack pins
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
         continue
       }
-      set twin [slower_twin [[$inst getMaster] getName]]
-      if {$twin eq "" || [get_property $pin slack_max] < $hold_setup_reserve} {
+      set master [[$inst getMaster] getName]
+      set twin [vt_twin $master $direction]
+      if {$twin eq ""} {
         continue
       }
-      set master [$inst getMaster]
-      $inst swapMaster [[ord::get_db] findMaster $twin]
-      if {[get_property $pin slack_max] < 0} {
-        $inst swapMaster $master
+      set other_before [get_property $pin $other]
+      if {$delay eq "min" && $other_before < $::hold_setup_reserve} {
         continue
       }
-      incr round_swaps
-      if {[get_property $end_pin slack_min] >= $hold_goal} {
+      set own_before [get_property $end_pin $own]
+      swap_cell $pin $twin
+      set other_after [get_property $pin $other]
+      set own_after [get_property $end_pin $own]
+      if {$own_after <= $own_before
+          || ($delay eq "max" && $other_after < min($::hold_goal, $other_before))
+          || ($delay eq "min" && $other_after < 0)} {
+        swap_cell $pin $master
+        continue
+      }
+      incr swaps
+      if {$own_after >= $goal} {
         break
       }
     }
   }
-  stage_note "hold round $round: [llength $paths] endpoints under the margin, $round_swaps cells slowed"
-  incr hold_swapped $round_swaps
-  if {$round_swaps == 0} {
+  return $swaps
+}
+
+set hold_goal 2.0
+set hold_setup_reserve 20.0
+set swap_rounds 6
+read_route_parasitics
+report_timing_state "routed"
+
+# Setup: failing endpoints at SS, cells one step faster each round
+set setup_swapped 0
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set swaps [swap_round max $setup_margin]
+  stage_note "setup round $round: $swaps cells made faster"
+  incr setup_swapped $swaps
+  if {$swaps == 0} {
     break
   }
 }
-stage_note "$hold_swapped cells swapped to a slower twin for hold"
-report_timing_state
+read_route_parasitics
+report_timing_state "setup swaps"
+
+# Hold: endpoints under the goal at FF, cells one step slower each round.
+# Run backend-11 ended at -3.7 ps at FF on seven endpoints, on paths of two
+# or three cells with an SLVT cell among them.
+set setup_before_hold [worst_setup_slack]
+set hold_swapped 0
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set swaps [swap_round min $hold_goal]
+  stage_note "hold round $round: $swaps cells made slower"
+  incr hold_swapped $swaps
+  if {$swaps == 0} {
+    break
+  }
+}
+read_route_parasitics
+report_timing_state "hold swaps"
+if {[worst_setup_slack] < $setup_before_hold - 0.05} {
+  stage_fail "the hold swaps took the worst setup slack from $setup_before_hold to [worst_setup_slack] ps"
+}
+stage_note "$setup_swapped swaps for setup, $hold_swapped for hold"
 
 # Hold the result to swaps: the same cells at the same places on the same nets,
 # each in its own family, and the same wires
@@ -175,7 +227,7 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   set name [$net getName]
   if {[dict exists $wires_before $name] != ($wire ne "NULL")
-      || ($wire ne "NULL" && [$wire getLength] != [dict get $wires_before $name])} {
+      || ($wire ne "NULL" && [list [$wire length] [$wire count]] ne [dict get $wires_before $name])} {
     stage_fail "the wires of $name changed"
   }
 }

@@ -84,7 +84,15 @@ $(eval $(call tcl_stage,3_5_clone,$(FLOW_DIR)/3_3_place.odb flow/backend.tcl flo
 $(eval $(call tcl_stage,4_1_cts,$(FLOW_DIR)/3_5_clone.odb flow/backend.tcl $(flow_sdc),cts))
 $(eval $(call tcl_stage,5_1_grt,$(FLOW_DIR)/4_1_cts.odb flow/backend.tcl $(flow_sdc),global_route))
 $(eval $(call tcl_stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb flow/backend.tcl $(flow_sdc),route))
-$(eval $(call tcl_stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb flow/backend.tcl $(flow_sdc),eco))
+
+# Extraction of the detailed route, for the timing ECO
+$(FLOW_DIR)/stamps/5_2_extract.sha: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl $(stage_common) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/stamps/5_2_extract.sha
+	$(call run_stage,flow/extract.tcl,5_2_extract)
+
+$(eval $(call tcl_stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/backend.tcl $(flow_sdc),eco))
 
 PLACED_ODB ?= $(FLOW_DIR)/3_3_place.odb
 
