@@ -258,6 +258,16 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - backend-12
+     - 817c8a8, 4e3328b from the detailed route on; from run backend-10's cloning database
+     - clock tree, global and detailed routing, extraction, timing ECO (threshold-voltage swaps), fill, GDS, views, ``signoff run --record`` and own checks; SIGNOFF OPEN with slack and electrical open
+     - -7.7 at global routing, -45.7 routed and extracted, -3.8 after the ECO and at sign-off
+     - -0.01 at global routing, -0.76 routed, -0.004 at sign-off
+     - +5.0 at global routing, -3.5 routed, -3.2 at FF at sign-off
+     - none
+     - 1 router marker (M2 spacing) after 64 iterations; sign-off's routing and drc pass
+     - 126,133 in the SLVT count
+     - 19,820 cells
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes

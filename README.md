@@ -9,26 +9,22 @@ thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
 **The block is not signed off.** The RTL is frozen at commit `0287413`,
-with one later fix (below). Run `backend-10` rebuilt the fixed RTL from a
-clean clone (commits `b55efed` to `5dc9665`) through the full detailed
-route, with the port registers of `clk` brought to the mean clock arrival
-by the clock tree stage. Run `backend-11` (commit `a870ceb`,
-`runs/backend-11.rst`) took that detailed route through the timing ECO,
-which repairs on the extracted wires and then routes the whole design
-again, to a filled GDS, the hand-off views, a whole `signoff run --record`
-and the own checks; its figures below are the last sign-off. The clocks
-group now passes. Setup misses by 54.9 ps at SS (110 endpoints), hold by
-3.7 ps at FF (7 endpoints), and 13 pins are over the slew limit. Every miss
-is in `signoff/pending` and `runs/backend-11.rst`. Commit `181d1ae` then
-corrected the bounds of the two reset ports (see Open), and commit
-`f896c81` moved the routing settings and the detailed route with its checks
-of three back-end stages into shared procedures; the back end has not been
-rebuilt with either. The new procedures were only loaded into openroad and
-the settings procedure called on a database; no route has run through them.
+with one later fix (below). Run `backend-12` (commits `817c8a8` and
+`4e3328b`, `runs/backend-12.rst`) rebuilt the back end from the clock tree
+stage, starting from the cloning database of run `backend-10`, with the
+corrected reset bounds, a timing repair of every failing endpoint at global
+routing and a timing ECO that only swaps cells to their twins of another
+threshold voltage, which keeps every routed wire. Its whole `signoff run
+--record` gives SIGNOFF OPEN with no failed group: 27 groups pass, setup
+misses by 3.8 ps at SS on one endpoint, hold by 3.2 ps at FF on 15
+endpoints, and 6 pins are over the slew limit. Every miss is in
+`signoff/pending` and the run record. The stages before the clock tree in
+that run were built with the old reset bounds, so no `make signoff` has
+run in one go from an empty build folder at this commit.
 
-![Routed layout, run backend-11](runs/img/routed.png)
+![Routed layout, run backend-12](runs/img/routed.png)
 
-The picture shows run `backend-11` from its GDS: signal wires on M2 to M7
+The picture shows run `backend-12` from its GDS: signal wires on M2 to M7
 over the logic, the M7 straps and the M8 and M9 mesh, and the SRAMs without
 signal wires (the kit ships no layout for them).
 
@@ -67,29 +63,28 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Floorplan and scan check | pass | PASS: fixed outline, aspect 1.60, 53.1% at floorplan, 16 chains | `place-4` | `11361c4` |
 | Placed WNS at SS, `func` | >= -47 ps | -14.9 ps, TNS -0.15 ns | `backend-9` | `8869037` |
 | Per-stage slack before layout | every stage positive, arithmetic <= 235 ps to spare | PASS, 56.0 to 232.3 ps | `place-4` | `0287413` |
-| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-11` | `a870ceb` |
+| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-12` | `4e3328b` |
 | Setup at SS after the clock tree | no negative slack | -47.0 ps, TNS -3.63 ns (placement estimates) | `backend-9` | `7b22d6b` |
 | Per-stage slack after the clock tree | every stage positive, arithmetic <= 235 ps to spare | 5 stages negative by 8.9 to 33.2 ps, none above 235 ps (open) | `backend-3` | `0287413` |
-| Clock insertion and skew at the registers | recorded | `clk` 414.1 to 609.7 ps over 22,991 sinks (mean 505.6 ps, skew 195.6 ps) on the extracted route; `pclk` 119.4 to 131.8 ps | `backend-11` | `a870ceb` |
-| SLVT share | <= 28% | 11.99% of 126,845 cells; the failing input (a third of the cells SLVT) fails the check | `backend-11` | `a870ceb` |
-| Setup at SS at global routing | no negative slack | -63.1 ps, TNS -7.47 ns after repair and the last incremental route (open) | `backend-9` | `7b22d6b` |
-| Hold after repair | no negative slack | +4.3 ps at global routing, both corners | `backend-9` | `7b22d6b` |
-| Global-route overflow | none | none | `backend-9` | `7b22d6b` |
-| Detailed routing | no violations | 1 M2 spacing marker after 64 iterations (2 h 22 min, 47.8 GB peak); sign-off's routing and drc groups pass (open) | `backend-9` | `7b22d6b` |
-| Port registers of `clk` | within 47.05 ps of the mean at every corner | PASS, sign-off's clocks group on the routed layout | `backend-11` | `a870ceb` |
-| Detailed routing, latest | no violations | 0 violations after 8 iterations of the ECO's route (2 h 04 min, 47.8 GB peak); sign-off's routing and drc groups pass | `backend-11` | `a870ceb` |
-| Timing ECO on the routed database | repairs kept through the route | repairs to -20.2 ps and +5.0 ps on the extracted wires; the whole re-route after them loses the setup and slew gain (open) | `backend-11` | `a870ceb` |
-| Setup at SS, routed | no negative slack | -54.9 ps, 110 endpoints, 1.66 ns in all (open) | `backend-11` | `a870ceb` |
-| Hold, routed | no negative slack | -3.7 ps at FF, 7 endpoints (open) | `backend-11` | `a870ceb` |
-| Per-stage slack, routed | every stage positive | 6 stages negative, worst `dm_s6` -54.9 ps (open) | `backend-11` | `a870ceb` |
-| Utilization of the final database | recorded | 60.8% of the core, cells and macros, fill left out | `backend-11` | `a870ceb` |
-| Final netlist against the synthesized one | proved equal | PASS | `backend-11` | `a870ceb` |
-| Final netlist against the RTL | proved equal | PASS, the rtl group; 1 of 71,289 compare points rests on 20,000 random cycles | `backend-11` | `a870ceb` |
-| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-11` | `a870ceb` |
-| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-11` | `a870ceb` |
-| Power and IR drop at SS | recorded, drop <= 3% | 88.11 mW; ir PASS | `backend-11` | `a870ceb` |
-| DRC, LVS, electrical, clocks | sign-off | drc, lvs and clocks pass; electrical open (13 slew pins at SS, worst 389.0 ps) | `backend-11` | `a870ceb` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass; clocks fails only on its stale pending row, now removed; slack and electrical open | `backend-11` | `a870ceb` |
+| Clock insertion and skew at the registers | recorded | `clk` 416.3 to 612.3 ps over 22,991 sinks (mean 508.1 ps, skew 196.1 ps) on the extracted route; `pclk` 117.5 to 128.2 ps | `backend-12` | `4e3328b` |
+| SLVT share | <= 28% | 11.83% of 126,133 cells; the failing input (a third of the cells SLVT) fails the check | `backend-12` | `4e3328b` |
+| Setup at SS at global routing | no negative slack | -7.7 ps, TNS -0.01 ns, 3 endpoints, after repair of every failing endpoint (open) | `backend-12` | `d353dcf` |
+| Hold after repair | no negative slack | +5.0 ps at global routing, both corners | `backend-12` | `d353dcf` |
+| Global-route overflow | none | none | `backend-12` | `d353dcf` |
+| Port registers of `clk` | within 47.05 ps of the mean at every corner | PASS, sign-off's clocks group on the routed layout | `backend-12` | `4e3328b` |
+| Detailed routing | no violations | 1 M2 spacing marker (VDD against a clock net) after 64 iterations (2 h 1 min, 47.6 GB peak); sign-off's routing and drc groups pass (open) | `backend-12` | `d353dcf` |
+| Timing ECO on the routed database | every wire kept | 58 cells swapped to another threshold voltage, every cell, place, net and wire checked unchanged; setup -45.7 to -3.8 ps, hold -3.5 to -3.2 ps | `backend-12` | `4e3328b` |
+| Setup at SS, routed | no negative slack | -3.8 ps, 1 endpoint (open) | `backend-12` | `4e3328b` |
+| Hold, routed | no negative slack | -3.2 ps at FF, 15 endpoints, 24.8 ps in all (open) | `backend-12` | `4e3328b` |
+| Per-stage slack, routed | every stage positive | `dm_s6` -3.8 ps, every other stage positive (open) | `backend-12` | `4e3328b` |
+| Utilization of the final database | recorded | 60.7% of the core, cells and macros, fill left out | `backend-12` | `4e3328b` |
+| Final netlist against the synthesized one | proved equal | PASS | `backend-12` | `4e3328b` |
+| Final netlist against the RTL | proved equal | PASS, the rtl group; 1 of 71,289 compare points rests on 20,000 random cycles | `backend-12` | `4e3328b` |
+| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-12` | `4e3328b` |
+| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-12` | `4e3328b` |
+| Power and IR drop at SS | recorded, drop <= 3% | 88.13 mW; ir PASS | `backend-12` | `4e3328b` |
+| DRC, LVS, electrical, clocks | sign-off | drc, lvs and clocks pass; electrical open (6 slew pins at SS, worst 358.5 ps) | `backend-12` | `4e3328b` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass, none fails; slack and electrical open | `backend-12` | `4e3328b` |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
 is the frozen RTL and whose bench has the scenes added after the freeze. The
@@ -124,48 +119,55 @@ Closed in this version:
   runs, crossings, structure, placement, grid, macros, power, IR drop,
   constraints, coverage and mutants pass too.
 - The own SLVT check's failing input, which makes a third of the cells
-  SLVT, fails the check on this design's database (run `backend-11`).
-- Clocks (run `backend-11`): every item of sign-off's clocks group passes,
-  the port registers of `clk` within the band at every corner and every
-  clock pin within the 60 ps slew limit at TT. The clock tree stage delays
-  the early port registers and moves the late ones up the tree, and the ECO
-  stage moves registers that stood far from their clock leaf.
+  SLVT, fails the check on this design's database (runs `backend-11` and
+  `backend-12`).
+- Clocks (runs `backend-11` and `backend-12`): every item of sign-off's
+  clocks group passes, the port registers of `clk` within the band at every
+  corner and every clock pin within the 60 ps slew limit at TT. The clock
+  tree stage delays the early port registers, moves the late ones up the
+  tree, and moves registers that stood far from their clock leaf to a
+  nearer leaf of the same branch.
+- The reset bounds (commit `181d1ae`): each reset port's bound adds the
+  mean clock arrival and the port's budget, since the budget counts from
+  the reference pin's arrival that `set_max_delay -ignore_clock_latency`
+  keeps. Sign-off's sdc, constrained, exceptions and clocks groups pass with
+  them on the layout of run `backend-12`, and `rst_n` is no longer among
+  the misses.
+- Repair at global routing (commit `d353dcf`): every failing endpoint with
+  a 10 ps setup margin, and slew repaired again after the timing repair.
+  In run `backend-12` it left -7.7 ps on 3 endpoints, against -63.0 ps on
+  347 in run `backend-11`, and the routed and extracted design missed by
+  -45.7 ps on 61 endpoints.
+- The timing ECO on the routed database (`flow/extract.tcl`,
+  `flow/eco.tcl`): the route is extracted in a session of its own, and the
+  ECO swaps logic cells along each failing path to their faster twin for
+  setup and their slower twin for hold, through the timer's own cell edit,
+  then checks that every cell, place, net and wire is unchanged. In run
+  `backend-12` it took setup from -45.7 ps on 61 endpoints to -3.8 ps on
+  one, with 58 cells swapped.
 
 Open:
 
-- Timing. Setup at SS is -54.9 ps on the layout of run `backend-11` (110
-  endpoints, 1.66 ns in all), from the dense ring SRAMs' read data into the
-  lanes' `dm_s6_difference`; the SRAM pin's long wire costs most of it.
-  Hold misses by 3.7 ps at FF on 7 endpoints in `u_front.u_sup_left_pipe`.
-  The per-stage table is in `runs/backend-11.rst`.
-- The reset bounds. In run `backend-11` the path from `rst_n` to the first
-  stage of the core reset synchronizer missed by 20.2 ps at SS, though its
-  wire and cells take 31 ps: the port's 400 ps budget counts from the clock
-  arrival at the reference pin that `at_mean_arrival` picks (505 ps), and
-  `set_max_delay 941 -ignore_clock_latency` keeps that arrival in the path.
-  Commit `181d1ae` adds the mean clock arrival and the budget to each reset
-  port's bound, in both modes. Sign-off's sdc, constrained, exceptions,
-  clocks and slack groups on the layout of run `backend-11` with the new
-  constraints (run `sdc-reset`) pass the first four, and the `rst_n` path
-  leaves the misses (109 setup endpoints at SS). The back end has not been
-  rebuilt with them: the constraints are an input of every back-end stage,
-  so the next `make signoff` runs them all again.
-- The timing ECO (`flow/eco_repair.tcl`, `flow/eco.tcl`) repairs on the
-  extracted route, to -20.2 ps and +5.0 ps in run `backend-11` with only
-  the `rst_n` endpoint left, and then routes the whole design again in a
-  fresh session. The new route changes the wires of the nets that the
-  repairs did not touch, so the setup gain and the slew repairs are lost
-  (-54.9 ps and 13 slew pins after it). An incremental route that keeps the
-  other nets' wires crashed in run `backend-10` (the router's connectivity
-  check broke and openroad ended with a segmentation fault); its cause was
-  not found. A probe on a small routed block (not committed) made the same
-  kinds of change ahead of the incremental route, two buffered nets and a
-  register moved to another clock leaf, with and without a reconnected pin
-  on each changed net, and both routed without error, so the break is not
-  reproduced at that size.
-- Electrical: 13 pins over the 320 ps slew limit at SS in run `backend-11`,
-  worst 389.0 ps at `u_support.sm_s1_verify_word[187]`, on data nets and
-  one scan-data input; none is on the scan enable's chains any more.
+- Timing (run `backend-12`). Setup at SS misses by 3.8 ps on one endpoint,
+  a read-data pin of `ring_dense1` to a lane's `dm_s6_difference`, which the
+  per-stage table shows as the one negative stage. Hold at FF misses by up
+  to 3.2 ps on 15 endpoints (24.8 ps in all) between registers of the
+  support matcher's extension slots and queue and the dense support
+  entries. The routed hold lay 8.5 ps below the 5.0 ps that global routing
+  reported, and the ECO's hold swaps found no slower twin with setup to
+  spare on most of those paths; closing them needs delay cells and routed
+  nets, by a larger hold margin at global routing or an ECO that routes
+  the new cells. Neither has run.
+- Electrical (run `backend-12`): 6 pins over the 320 ps slew limit at SS in
+  both modes, worst 358.5 ps at `_127315_/B`, on data and scan-data nets.
+  The ECO cannot resize or buffer, so slew rests on the repairs at global
+  routing.
+- The detailed route keeps one M2 spacing marker, between the VDD rail and
+  a dense window clock net; sign-off's drc and routing groups pass with it.
+- No `make signoff` has run in one go from an empty build folder at this
+  commit: run `backend-12` started at the clock tree stage from run
+  `backend-10`'s cloning database, whose global placement and placement
+  repair ran with the old reset bounds.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
 - One mutant survives: a line-buffer SRAM enable held high, which changes
@@ -188,10 +190,13 @@ Open:
   report and physical-figures scripts separately; and the back end reads
   its two corners through a procedure of its own beside the single-corner
   one.
-- Weaknesses of the latest flow changes: the step that moves registers to
-  a nearer clock leaf runs in the ECO stage, not in the clock tree stage
-  where it belongs; and the ECO's whole re-route gives up the repairs'
-  timing gain, as above.
+- Weaknesses of the latest flow changes: the ECO reads the extracted
+  parasitics again after each set of rounds, because a swap leaves the
+  timer's worst-slack report stale (-1,066.9 ps after one swap in a probe,
+  where the path search found -61.2 ps), so it judges from a fresh path
+  search; the swaps decide on each cell's pin slack without a look ahead,
+  one step a round; and the resizer's own swaps are not used, since they
+  removed the swapped cells' wires in a probe.
 - Sign-off's rtl group passes with 1 of 71,289 compare points
   (`u_support.next_stop[10]`) resting on 20,000 random cycles, not on a
   proof.
