@@ -328,3 +328,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - ci-10
+     - 4e3328b
+     - ``.ci/run`` on a fresh clone with an empty HOME, 28 minutes; every step passes; the clone stood outside the project folder, so the lock group found nothing to compare (N/A)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
