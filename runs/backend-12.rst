@@ -118,7 +118,10 @@ and judged the result on a fresh path search::
     flow: routed: hold -3.5 ps, 20 endpoints, -35.1 ps in all
     flow: setup round 1: 62 cells made faster
     flow: setup round 2: 4 cells made faster
-    ...
+    flow: setup round 3: 1 cells made faster
+    flow: setup round 4: 1 cells made faster
+    flow: setup round 5: 1 cells made faster
+    flow: setup round 6: 1 cells made faster
     flow: setup swaps: setup -3.8 ps, 1 endpoints, -3.8 ps in all
     flow: setup swaps: hold -3.5 ps, 20 endpoints, -35.1 ps in all
     flow: hold round 1: 6 cells made slower
@@ -128,13 +131,16 @@ and judged the result on a fresh path search::
     flow: 70 swaps for setup, 6 for hold
     flow: 58 cells swapped to another threshold voltage, every wire kept
 
-Some cells moved two steps (RVT to LVT to SLVT) in later rounds, so 76
-swaps changed 58 cells. The stage's layout check found the same cells at
+The 76 swaps changed 58 cells: a cell can take more than one swap, two
+steps over two rounds or a hold swap after a setup swap, and the stage does
+not count them apart. The stage's layout check found the same cells at
 the same places on the same nets, each in its own family, and every net's
 wire unchanged. The pins over the slew limit at SS did not change in the
 ECO, which cannot resize: six, worst 358.5 ps at ``_127315_/B``.
 
-Hold is what the swaps could not close: most cells on the failing paths
+The setup rounds stopped at their limit of six while each of the last four
+still gained on the one endpoint left, so more rounds might close it; that
+has not run. Hold is what the swaps could not close: most cells on the failing paths
 are RVT already, or their setup slack is under the 20 ps reserve that the
 hold swaps keep. The routed hold at FF (-3.5 ps) is 8.5 ps below the 5.0 ps
 that global routing reported, as in runs ``backend-10`` (+3.0 to -4.2 ps)
