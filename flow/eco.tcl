@@ -164,7 +164,9 @@ proc swap_round {delay goal} {
 
 set hold_goal 2.0
 set hold_setup_reserve 20.0
-set swap_rounds 6
+# Rounds stop early once one makes no swap. In run backend-12 each of the
+# setup rounds 3 to 6 still made one more cell faster on the last endpoint.
+set swap_rounds 20
 read_route_parasitics
 report_timing_state "routed"
 

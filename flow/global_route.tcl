@@ -32,7 +32,7 @@ estimate_parasitics -global_routing
 # cells and 20 buffers. Two detailed routes of the same netlist put the SRAM
 # read paths 35 ps apart.
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 
 # Repair slew and capacitance again on the nets that the timing repair made.
 # In run backend-11 sign-off found 13 pins over the slew limit after detailed
