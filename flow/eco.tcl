@@ -109,16 +109,55 @@ proc vt_twin {master direction} {
 # The resizer's repair_timing is not used: its swaps removed the wires of the
 # swapped cells' nets in a probe on the backend-11 route, which the check at
 # the end of this stage caught.
-proc swap_cell {pin master} {
-  sta::replace_cell_cmd [$pin instance] [lindex [get_lib_cells $master] 0]
+proc swap_cell {cell master} {
+  sta::replace_cell_cmd $cell [lindex [get_lib_cells $master] 0]
 }
 
-# One round over the endpoints under the goal: each logic cell on an
-# endpoint's worst path moves one step faster for setup, or slower for hold,
-# until the endpoint meets the goal. A swap stays only if the other check
-# keeps its slack on that cell: hold at least hold_goal (or what it had) after
-# a setup swap, and setup at least hold_setup_reserve before and 0 after a
-# hold swap, and only if the endpoint gains.
+# The worst slack of one check over every pin of a cell. A flop's clock pin
+# carries the slack of the paths that it launches and its data pins that of
+# the paths that it captures, so a flop's swap answers for both.
+proc cell_slack {cell property} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set worst [expr {min($worst, [get_property $pin $property])}]
+  }
+  return $worst
+}
+
+# The cells that a swap may change on a failing path: every cell that drives
+# a point of the path, the launching flop included, and for setup the
+# capturing flop, whose faster twin needs less setup time. Clock gates are
+# left alone, since a swap there would move the clock of their registers.
+proc path_cells {delay end_pin pins} {
+  set cells {}
+  foreach pin $pins {
+    if {[get_property $pin direction] eq "output"} {
+      lappend cells [$pin instance]
+    }
+  }
+  if {$delay eq "max" && ![$end_pin is_top_level_port]} {
+    lappend cells [$end_pin instance]
+  }
+  set swappable {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend swappable $cell
+    }
+  }
+  return $swappable
+}
+
+# One round over the endpoints under the goal: each cell on an endpoint's
+# worst path moves one step faster for setup, or slower for hold, until the
+# endpoint meets the goal. A swap stays only if the other check keeps its
+# slack on every pin of that cell: hold at least hold_goal (or what it had)
+# after a setup swap, and setup at least hold_setup_reserve before and 0 after
+# a hold swap; only if the endpoint gains; and only if no pin goes over the
+# slew limit. In a probe on the backend-12 route, the capturing flop of the
+# last setup miss one step faster took it from -3.8 to -1.0 ps, and the
+# launching flop of the worst hold miss, a scan-data path with no logic cell,
+# one step slower took it from -3.2 to +3.9 ps.
 proc swap_round {delay goal} {
   set direction [expr {$delay eq "max" ? "faster" : "slower"}]
   set other [expr {$delay eq "max" ? "slack_min" : "slack_max"}]
@@ -126,31 +165,26 @@ proc swap_round {delay goal} {
   set swaps 0
   foreach path [failing_paths $delay $goal] {
     lassign $path end_pin slack pins
-    foreach pin $pins {
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
+    foreach cell [path_cells $delay $end_pin $pins] {
+      set master [get_property $cell ref_name]
       set twin [vt_twin $master $direction]
       if {$twin eq ""} {
         continue
       }
-      set other_before [get_property $pin $other]
+      set other_before [cell_slack $cell $other]
       if {$delay eq "min" && $other_before < $::hold_setup_reserve} {
         continue
       }
       set own_before [get_property $end_pin $own]
-      swap_cell $pin $twin
-      set other_after [get_property $pin $other]
+      set slew_before [sta::max_slew_violation_count]
+      swap_cell $cell $twin
+      set other_after [cell_slack $cell $other]
       set own_after [get_property $end_pin $own]
       if {$own_after <= $own_before
           || ($delay eq "max" && $other_after < min($::hold_goal, $other_before))
-          || ($delay eq "min" && $other_after < 0)} {
-        swap_cell $pin $master
+          || ($delay eq "min" && $other_after < 0)
+          || [sta::max_slew_violation_count] > $slew_before} {
+        swap_cell $cell $master
         continue
       }
       incr swaps
@@ -162,6 +196,81 @@ proc swap_round {delay goal} {
   return $swaps
 }
 
+# Pins over the slew limit, read from the timer's report. The report must name
+# as many pins as the timer counts, so that no line of it goes unread.
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line - name]
+        && $name ni $names} {
+      lappend names $name
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {[llength $names] != $count} {
+    stage_fail "the slew report names [llength $names] pins where the timer counts $count"
+  }
+  return $names
+}
+
+# One round over the pins over the slew limit: the cell that drives each such
+# net moves one step faster, flops included, since a faster twin drives a
+# steeper edge. The swap stays only if the net's worst slew falls and the
+# driver keeps its hold slack (at least hold_goal, or what it had). Clock
+# gates are left alone, as in the timing rounds. In run
+# backend-12, six pins on two nets were up to 38.5 ps over the limit; a probe
+# on that route swapped the AO21 and the scan flop that drive them one step
+# faster, which took the pins to 294.2 and 290.2 ps.
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc slew_round {} {
+  set swaps 0
+  set tried {}
+  foreach name [slew_violations] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      stage_fail "the slew report names $name, which the timer does not find"
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      stage_note "slew: [get_full_name $net] has no single cell driving it"
+      continue
+    }
+    set driver [lindex $driver 0]
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {$inst eq "NULL" || [$inst getName] in $tried
+        || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend tried [$inst getName]
+    set master [[$inst getMaster] getName]
+    set twin [vt_twin $master faster]
+    if {$twin eq ""} {
+      stage_note "slew: [$inst getName] ($master) has no faster twin"
+      continue
+    }
+    set slew_before [net_worst_slew $net]
+    set hold_before [cell_slack [$driver instance] slack_min]
+    swap_cell [$driver instance] $twin
+    if {[net_worst_slew $net] >= $slew_before
+        || [cell_slack [$driver instance] slack_min] < min($::hold_goal, $hold_before)} {
+      swap_cell [$driver instance] $master
+      continue
+    }
+    incr swaps
+  }
+  return $swaps
+}
+
 set hold_goal 2.0
 set hold_setup_reserve 20.0
 # Rounds stop early once one makes no swap. In run backend-12 each of the
@@ -169,6 +278,19 @@ set hold_setup_reserve 20.0
 set swap_rounds 20
 read_route_parasitics
 report_timing_state "routed"
+
+# Slew: drivers of the nets over the limit, one step faster each round
+set slew_swapped 0
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set swaps [slew_round]
+  stage_note "slew round $round: $swaps cells made faster"
+  incr slew_swapped $swaps
+  if {$swaps == 0} {
+    break
+  }
+}
+read_route_parasitics
+report_timing_state "slew swaps"
 
 # Setup: failing endpoints at SS, cells one step faster each round
 set setup_swapped 0
@@ -201,7 +323,7 @@ report_timing_state "hold swaps"
 if {[worst_setup_slack] < $setup_before_hold - 0.05} {
   stage_fail "the hold swaps took the worst setup slack from $setup_before_hold to [worst_setup_slack] ps"
 }
-stage_note "$setup_swapped swaps for setup, $hold_swapped for hold"
+stage_note "$slew_swapped swaps for slew, $setup_swapped for setup, $hold_swapped for hold"
 
 # Hold the result to swaps: the same cells at the same places on the same nets,
 # each in its own family, and the same wires
