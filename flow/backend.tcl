@@ -10,11 +10,6 @@ set gate_cluster 16
 set clock_buffer BUFx12_ASAP7_75t_L
 set trunk_buffers 4
 set hold_margin 5
-# Hold margin of the repair on global routes. In run backend-12 the routed hold
-# at FF came out 8.5 ps below the global-route estimate (+5.0 ps to -3.5 ps),
-# on scan-data paths from one slot's flop to the next with no logic cell between,
-# which a threshold-voltage swap cannot slow.
-set route_hold_margin 12
 # Setup margin of the repair on global routes, kept for the detailed route's
 # changes of layer and its detours
 set route_setup_margin 10
