@@ -268,6 +268,16 @@ the run's own reports at SS unless a column says otherwise.
      - 1 router marker (M2 spacing) after 64 iterations; sign-off's routing and drc pass
      - 126,133 in the SLVT count
      - 19,820 cells
+   * - backend-13
+     - 62e26ac then 8c9e589 (with 7c863b7 in both); ``make signoff`` from an empty build folder
+     - every stage from synthesis, fill, GDS, views, ``signoff run --record`` and own checks; SIGNOFF FAIL, slack open and electrical failing only on its stale pending row
+     - -14.9 placed, -39.3 after the tree, -7.7 at global routing, -45.7 routed and extracted, -1.0 after the ECO and at sign-off
+     - -0.01 at global routing, -0.76 routed, -0.001 after the ECO
+     - +5.0 at global routing, -3.5 routed, -0.6 at FF after the ECO and at sign-off
+     - none
+     - 1 router marker (M2 spacing) after 64 iterations; sign-off's routing and drc pass
+     - 126,133 in the SLVT count
+     - 19,820 cells
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes
@@ -331,6 +341,16 @@ the run's own reports at SS unless a column says otherwise.
    * - ci-10
      - 4e3328b
      - ``.ci/run`` on a fresh clone with an empty HOME, 28 minutes; every step passes; the clone stood outside the project folder, so the lock group found nothing to compare (N/A)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ci-11
+     - 7c863b7
+     - ``.ci/run`` on a fresh clone with an empty HOME, 33 minutes, beside run backend-13's clock tree and global routing; every step passes, the lock group compared (2 of 2)
      - \-
      - \-
      - \-

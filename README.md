@@ -9,22 +9,17 @@ thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
 **The block is not signed off.** The RTL is frozen at commit `0287413`,
-with one later fix (below). Run `backend-12` (commits `817c8a8` and
-`4e3328b`, `runs/backend-12.rst`) rebuilt the back end from the clock tree
-stage, starting from the cloning database of run `backend-10`, with the
-corrected reset bounds, a timing repair of every failing endpoint at global
-routing and a timing ECO that only swaps cells to their twins of another
-threshold voltage, which keeps every routed wire. Its whole `signoff run
---record` gives SIGNOFF OPEN with no failed group: 27 groups pass, setup
-misses by 3.8 ps at SS on one endpoint, hold by 3.2 ps at FF on 15
-endpoints, and 6 pins are over the slew limit. Every miss is in
-`signoff/pending` and the run record. The stages before the clock tree in
-that run were built with the old reset bounds, so no `make signoff` has
-run in one go from an empty build folder at this commit.
+with one later fix (below). Run `backend-13` (commit `8c9e589`,
+`runs/backend-13.rst`) is `make signoff` from an empty build folder in a
+fresh clone: synthesis, every stage to the routed and filled GDS, the
+hand-off views, `signoff run --record` and the own checks. The command ran
+twice on that folder, since the first pass was stopped in global routing
+and the second ran again from the stage whose input had changed. Its
+sign-off gives SIGNOFF FAIL: 27 groups pass; slack is open on one setup endpoint (-1.0 ps) and one hold endpoint (-0.6 ps), and electrical fails only because its pending row, written for run `backend-12`'s slew misses, now covers nothing; every slew, capacitance and fanout item passed, and the row is removed. Every miss is in `signoff/pending` and the run record.
 
-![Routed layout, run backend-12](runs/img/routed.png)
+![Routed layout, run backend-13](runs/img/routed.png)
 
-The picture shows run `backend-12` from its GDS: signal wires on M2 to M7
+The picture shows run `backend-13` from its GDS: signal wires on M2 to M7
 over the logic, the M7 straps and the M8 and M9 mesh, and the SRAMs without
 signal wires (the kit ships no layout for them).
 
@@ -63,28 +58,29 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Floorplan and scan check | pass | PASS: fixed outline, aspect 1.60, 53.1% at floorplan, 16 chains | `place-4` | `11361c4` |
 | Placed WNS at SS, `func` | >= -47 ps | -14.9 ps, TNS -0.15 ns | `backend-9` | `8869037` |
 | Per-stage slack before layout | every stage positive, arithmetic <= 235 ps to spare | PASS, 56.0 to 232.3 ps | `place-4` | `0287413` |
-| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-12` | `4e3328b` |
+| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-13` | `8c9e589` |
 | Setup at SS after the clock tree | no negative slack | -47.0 ps, TNS -3.63 ns (placement estimates) | `backend-9` | `7b22d6b` |
 | Per-stage slack after the clock tree | every stage positive, arithmetic <= 235 ps to spare | 5 stages negative by 8.9 to 33.2 ps, none above 235 ps (open) | `backend-3` | `0287413` |
-| Clock insertion and skew at the registers | recorded | `clk` 416.3 to 612.3 ps over 22,991 sinks (mean 508.1 ps, skew 196.1 ps) on the extracted route; `pclk` 117.5 to 128.2 ps | `backend-12` | `4e3328b` |
-| SLVT share | <= 28% | 11.83% of 126,133 cells; the failing input (a third of the cells SLVT) fails the check | `backend-12` | `4e3328b` |
-| Setup at SS at global routing | no negative slack | -7.7 ps, TNS -0.01 ns, 3 endpoints, after repair of every failing endpoint (open) | `backend-12` | `d353dcf` |
-| Hold after repair | no negative slack | +5.0 ps at global routing, both corners | `backend-12` | `d353dcf` |
-| Global-route overflow | none | none | `backend-12` | `d353dcf` |
-| Port registers of `clk` | within 47.05 ps of the mean at every corner | PASS, sign-off's clocks group on the routed layout | `backend-12` | `4e3328b` |
-| Detailed routing | no violations | 1 M2 spacing marker (VDD against a clock net) after 64 iterations (2 h 1 min, 47.6 GB peak); sign-off's routing and drc groups pass (open) | `backend-12` | `d353dcf` |
-| Timing ECO on the routed database | every wire kept | 58 cells swapped to another threshold voltage, every cell, place, net and wire checked unchanged; setup -45.7 to -3.8 ps, hold -3.5 to -3.2 ps | `backend-12` | `4e3328b` |
-| Setup at SS, routed | no negative slack | -3.8 ps, 1 endpoint (open) | `backend-12` | `4e3328b` |
-| Hold, routed | no negative slack | -3.2 ps at FF, 15 endpoints, 24.8 ps in all (open) | `backend-12` | `4e3328b` |
-| Per-stage slack, routed | every stage positive | `dm_s6` -3.8 ps, every other stage positive (open) | `backend-12` | `4e3328b` |
-| Utilization of the final database | recorded | 60.7% of the core, cells and macros, fill left out | `backend-12` | `4e3328b` |
-| Final netlist against the synthesized one | proved equal | PASS | `backend-12` | `4e3328b` |
-| Final netlist against the RTL | proved equal | PASS, the rtl group; 1 of 71,289 compare points rests on 20,000 random cycles | `backend-12` | `4e3328b` |
-| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-12` | `4e3328b` |
-| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-12` | `4e3328b` |
-| Power and IR drop at SS | recorded, drop <= 3% | 88.13 mW; ir PASS | `backend-12` | `4e3328b` |
-| DRC, LVS, electrical, clocks | sign-off | drc, lvs and clocks pass; electrical open (6 slew pins at SS, worst 358.5 ps) | `backend-12` | `4e3328b` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass, none fails; slack and electrical open | `backend-12` | `4e3328b` |
+| Clock insertion and skew at the registers | recorded | `clk` 416.3 to 612.3 ps over 22,991 sinks (mean 508.1 ps, skew 196.1 ps) on the extracted route; `pclk` 117.5 to 128.2 ps | `backend-13` | `8c9e589` |
+| SLVT share | <= 28% | 11.84% of 126,133 cells; the failing input (a third of the cells SLVT) fails the check | `backend-13` | `8c9e589` |
+| Setup at SS at global routing | no negative slack | -7.7 ps, TNS -0.01 ns, 3 endpoints, after repair of every failing endpoint (open) | `backend-13` | `8c9e589` |
+| Hold after repair | no negative slack | +5.0 ps at global routing, both corners, 994 hold buffers | `backend-13` | `8c9e589` |
+| Global-route overflow | none | none | `backend-13` | `8c9e589` |
+| Port registers of `clk` | within 47.05 ps of the mean at every corner | PASS, sign-off's clocks group on the routed layout | `backend-13` | `8c9e589` |
+| Detailed routing | no violations | 1 M2 spacing marker (VDD against a clock net) after 64 iterations (2 h 23 min, 47.7 GB peak) (open) | `backend-13` | `8c9e589` |
+| Timing ECO on the routed database | every wire kept | 102 cells swapped to another threshold voltage, flops included, every cell, place, net and wire checked unchanged; setup -45.7 to -1.0 ps, hold -3.5 ps on 20 endpoints to -0.6 ps on one, slew misses 6 to none at the ECO's reading | `backend-13` | `8c9e589` |
+| Setup at SS, routed | no negative slack | -1.0 ps, 1 endpoint (open) | `backend-13` | `8c9e589` |
+| Hold, routed | no negative slack | -0.6 ps at FF, 1 endpoint, both modes (open) | `backend-13` | `8c9e589` |
+| Per-stage slack, routed | every stage positive | `dm_s6` -1.0 ps, every other stage positive (open) | `backend-13` | `8c9e589` |
+| Utilization of the final database | recorded | 60.7% of the core, cells and macros, fill left out | `backend-13` | `8c9e589` |
+| Final netlist against the synthesized one | proved equal | PASS | `backend-13` | `8c9e589` |
+| Final netlist against the RTL | proved equal | PASS, the rtl group; 1 of 71,289 compare points rests on 20,000 random cycles | `backend-13` | `8c9e589` |
+| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-13` | `8c9e589` |
+| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-13` | `8c9e589` |
+| Power and IR drop at SS | recorded, drop <= 3% | 88.14 mW; ir PASS | `backend-13` | `8c9e589` |
+| DRC, LVS, electrical, clocks | sign-off | drc, lvs and clocks pass; every electrical item passes, the group failed only on its stale pending row (removed) | `backend-13` | `8c9e589` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 groups pass; slack open (-1.0 ps setup, -0.6 ps hold, one endpoint each); electrical failed on its stale pending row alone (removed) | `backend-13` | `8c9e589` |
+| `make signoff` from an empty build folder | every stage rebuilt, sign-off and own checks run | ran to the end in two invocations on one build folder, the second from the cloning stage (see the record) | `backend-13` | `8c9e589` |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
 is the frozen RTL and whose bench has the scenes added after the freeze. The
@@ -140,34 +136,38 @@ Closed in this version:
   -45.7 ps on 61 endpoints.
 - The timing ECO on the routed database (`flow/extract.tcl`,
   `flow/eco.tcl`): the route is extracted in a session of its own, and the
-  ECO swaps logic cells along each failing path to their faster twin for
-  setup and their slower twin for hold, through the timer's own cell edit,
-  then checks that every cell, place, net and wire is unchanged. In run
-  `backend-12` it took setup from -45.7 ps on 61 endpoints to -3.8 ps on
-  one, with 58 cells swapped.
-
+  ECO swaps cells to their twins of another threshold voltage through the
+  timer's own cell edit, then checks that every cell, place, net and wire
+  is unchanged. Slew rounds make the driver of each net over the slew
+  limit faster; setup rounds make the cells of each failing path and its
+  capturing flop faster; hold rounds make the cells of each failing path,
+  its launching flop included, slower. In run `backend-13` it took setup from -45.7 ps on 61 endpoints to -1.0 ps on one, hold from -3.5 ps on 20 endpoints to -0.6 ps on one, and the six pins over the slew limit to none, with 102 cells swapped.
+- `make signoff` from an empty build folder (run `backend-13`): synthesis,
+  every stage to the routed and filled GDS, the views, the whole sign-off
+  with `--record` and the own checks. The command ran twice on the same
+  folder: the first pass built synthesis to the clock tree and was stopped
+  in global routing, whose hold repair at a 12 ps margin ran for over an
+  hour; the second, after the margin went back to 5 ps, found the earlier
+  stages up to date by their content stamps and ran from the cloning stage
+  to the end.
+- Electrical: every slew, capacitance and fanout item passes on the layout
+  of run `backend-13`.
 Open:
 
-- Timing (run `backend-12`). Setup at SS misses by 3.8 ps on one endpoint,
-  a read-data pin of `ring_dense1` to a lane's `dm_s6_difference`, which the
-  per-stage table shows as the one negative stage. Hold at FF misses by up
-  to 3.2 ps on 15 endpoints (24.8 ps in all) between registers of the
-  support matcher's extension slots and queue and the dense support
-  entries. The routed hold lay 8.5 ps below the 5.0 ps that global routing
-  reported, and the ECO's hold swaps found no slower twin with setup to
-  spare on most of those paths; closing them needs delay cells and routed
-  nets, by a larger hold margin at global routing or an ECO that routes
-  the new cells. Neither has run.
-- Electrical (run `backend-12`): 6 pins over the 320 ps slew limit at SS in
-  both modes, worst 358.5 ps at `_127315_/B`, on data and scan-data nets.
-  The ECO cannot resize or buffer, so slew rests on the repairs at global
-  routing.
+- Timing (run `backend-13`). Setup at SS misses by 1.0 ps on one
+  endpoint, a read-data pin of `ring_dense1` to a lane's
+  `dm_s6_difference`, whose logic cells are all SLVT already; the per-stage
+  table shows `dm_s6` as the one negative stage. Hold at FF misses by
+  0.6 ps on one endpoint in both modes, `sm_s0_right_slot[4]` to
+  `sm_s1_search_word[239]`. Closing them needs sizing or buffers on routed
+  nets, which the ECO's swaps cannot do; an ECO that routes new cells has
+  not been written.
+- The verdict of run `backend-13` is SIGNOFF FAIL only through the
+  electrical group's stale pending row, which covered nothing once the
+  slew misses were gone; the row is removed, and no sign-off has run
+  since.
 - The detailed route keeps one M2 spacing marker, between the VDD rail and
   a dense window clock net; sign-off's drc and routing groups pass with it.
-- No `make signoff` has run in one go from an empty build folder at this
-  commit: run `backend-12` started at the clock tree stage from run
-  `backend-10`'s cloning database, whose global placement and placement
-  repair ran with the old reset bounds.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
   setting. No function was cut to reach a size. See `runs/synth-lanes.rst`.
 - One mutant survives: a line-buffer SRAM enable held high, which changes
@@ -194,9 +194,14 @@ Open:
   parasitics again after each set of rounds, because a swap leaves the
   timer's worst-slack report stale (-1,066.9 ps after one swap in a probe,
   where the path search found -61.2 ps), so it judges from a fresh path
-  search; the swaps decide on each cell's pin slack without a look ahead,
-  one step a round; and the resizer's own swaps are not used, since they
-  removed the swapped cells' wires in a probe.
+  search; the swaps decide on the slacks at the cell's own pins without a
+  look ahead, one step a round; each timing swap counts every pin over the
+  slew limit again, which makes a round slow; and the resizer's own swaps
+  are not used, since they removed the swapped cells' wires in a probe.
+- The hold margin at global routing stays at 5 ps, though the routed hold
+  falls about 8.5 ps below that estimate: at 12 ps the repair there ran for
+  over an hour (run `backend-13`), and the ECO's hold rounds, which can only
+  slow cells down, stand in for it.
 - Sign-off's rtl group passes with 1 of 71,289 compare points
   (`u_support.next_stop[10]`) resting on 20,000 random cycles, not on a
   proof.
