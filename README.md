@@ -15,7 +15,11 @@ fresh clone: synthesis, every stage to the routed and filled GDS, the
 hand-off views, `signoff run --record` and the own checks. The command ran
 twice on that folder, since the first pass was stopped in global routing
 and the second ran again from the stage whose input had changed. Its
-sign-off gives SIGNOFF FAIL: 27 groups pass; slack is open on one setup endpoint (-1.0 ps) and one hold endpoint (-0.6 ps), and electrical fails only because its pending row, written for run `backend-12`'s slew misses, now covers nothing; every slew, capacitance and fanout item passed, and the row is removed. Every miss is in `signoff/pending` and the run record.
+sign-off gives SIGNOFF FAIL: 27 groups pass; slack is open on one setup
+endpoint (-1.0 ps) and one hold endpoint (-0.6 ps), and electrical fails
+only because its pending row, written for run `backend-12`'s slew misses,
+now covers nothing; every slew, capacitance and fanout item passed, and the
+row is removed. Every miss is in `signoff/pending` and the run record.
 
 ![Routed layout, run backend-13](runs/img/routed.png)
 
@@ -141,7 +145,10 @@ Closed in this version:
   is unchanged. Slew rounds make the driver of each net over the slew
   limit faster; setup rounds make the cells of each failing path and its
   capturing flop faster; hold rounds make the cells of each failing path,
-  its launching flop included, slower. In run `backend-13` it took setup from -45.7 ps on 61 endpoints to -1.0 ps on one, hold from -3.5 ps on 20 endpoints to -0.6 ps on one, and the six pins over the slew limit to none, with 102 cells swapped.
+  its launching flop included, slower. In run `backend-13` it took setup
+  from -45.7 ps on 61 endpoints to -1.0 ps on one, hold from -3.5 ps on
+  20 endpoints to -0.6 ps on one, and the six pins over the slew limit to
+  none, with 102 cells swapped.
 - `make signoff` from an empty build folder (run `backend-13`): synthesis,
   every stage to the routed and filled GDS, the views, the whole sign-off
   with `--record` and the own checks. The command ran twice on the same
@@ -152,6 +159,7 @@ Closed in this version:
   to the end.
 - Electrical: every slew, capacitance and fanout item passes on the layout
   of run `backend-13`.
+
 Open:
 
 - Timing (run `backend-13`). Setup at SS misses by 1.0 ps on one
@@ -197,7 +205,9 @@ Open:
   search; the swaps decide on the slacks at the cell's own pins without a
   look ahead, one step a round; each timing swap counts every pin over the
   slew limit again, which makes a round slow; and the resizer's own swaps
-  are not used, since they removed the swapped cells' wires in a probe.
+  are not used, since they removed the swapped cells' wires in a probe;
+  the clock-gate exclusion is written twice, in the path rounds and in the
+  slew rounds, and the threshold-voltage suffix is parsed in two procedures.
 - The hold margin at global routing stays at 5 ps, though the routed hold
   falls about 8.5 ps below that estimate: at 12 ps the repair there ran for
   over an hour (run `backend-13`), and the ECO's hold rounds, which can only
