@@ -124,25 +124,35 @@ proc cell_slack {cell property} {
   return $worst
 }
 
-# The cells that a swap may change on a failing path: every cell that drives
-# a point of the path, the launching flop included, and for setup the
-# capturing flop, whose faster twin needs less setup time. Clock gates are
-# left alone, since a swap there would move the clock of their registers.
-proc path_cells {delay end_pin pins} {
-  set cells {}
+# The swaps that may mend a failing path, as {cell twin} pairs: every cell
+# that drives a point of the path, the launching flop included, one step
+# faster for setup or slower for hold, and the capturing flop. For setup its
+# faster twin needs less setup time; for hold both of its twins are tried,
+# slower first, since the hold time of a flop differs between its twins. Clock
+# gates are left alone, since a swap there would move the clock of their
+# registers.
+proc swap_choices {delay end_pin pins} {
+  set direction [expr {$delay eq "max" ? "faster" : "slower"}]
+  set choices {}
   foreach pin $pins {
     if {[get_property $pin direction] eq "output"} {
-      lappend cells [$pin instance]
+      set cell [$pin instance]
+      lappend choices $cell [vt_twin [get_property $cell ref_name] $direction]
     }
   }
-  if {$delay eq "max" && ![$end_pin is_top_level_port]} {
-    lappend cells [$end_pin instance]
+  if {![$end_pin is_top_level_port]} {
+    set cell [$end_pin instance]
+    set master [get_property $cell ref_name]
+    lappend choices $cell [vt_twin $master $direction]
+    if {$delay eq "min"} {
+      lappend choices $cell [vt_twin $master faster]
+    }
   }
   set swappable {}
-  foreach cell $cells {
+  foreach {cell twin} $choices {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
-      lappend swappable $cell
+    if {$twin ne "" && $inst ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend swappable $cell $twin
     }
   }
   return $swappable
@@ -150,7 +160,7 @@ proc path_cells {delay end_pin pins} {
 
 # One round over the endpoints under the goal: each cell on an endpoint's
 # worst path moves one step faster for setup, or slower for hold, until the
-# endpoint meets the goal. A swap stays only if the other check keeps its
+# endpoint meets the goal, as swap_choices offers them. A swap stays only if the other check keeps its
 # slack on every pin of that cell: hold at least hold_goal (or what it had)
 # after a setup swap, and setup at least hold_setup_reserve before and 0 after
 # a hold swap; only if the endpoint gains; and only if no pin goes over the
@@ -159,16 +169,14 @@ proc path_cells {delay end_pin pins} {
 # launching flop of the worst hold miss, a scan-data path with no logic cell,
 # one step slower took it from -3.2 to +3.9 ps.
 proc swap_round {delay goal} {
-  set direction [expr {$delay eq "max" ? "faster" : "slower"}]
   set other [expr {$delay eq "max" ? "slack_min" : "slack_max"}]
   set own [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
   set swaps 0
   foreach path [failing_paths $delay $goal] {
     lassign $path end_pin slack pins
-    foreach cell [path_cells $delay $end_pin $pins] {
+    foreach {cell twin} [swap_choices $delay $end_pin $pins] {
       set master [get_property $cell ref_name]
-      set twin [vt_twin $master $direction]
-      if {$twin eq ""} {
+      if {[vt_twin $master faster] ne $twin && [vt_twin $master slower] ne $twin} {
         continue
       }
       set other_before [cell_slack $cell $other]
@@ -189,6 +197,149 @@ proc swap_round {delay goal} {
       }
       incr swaps
       if {$own_after >= $goal} {
+        break
+      }
+    }
+  }
+  return $swaps
+}
+
+# The failing endpoints of both checks as deficits against their goals,
+# setup against 0 and hold against hold_goal, and the pins over the slew
+# limit: {setup total, setup worst, hold total, hold worst, slew pins}, each
+# deficit 0 when nothing fails. A clock swap moves the clock of many
+# registers, so it is judged on these figures over the whole design. The
+# parasitics are read again first: in a probe on the clock tree's database,
+# the incremental timing after a clock buffer's swap and its undoing drifted
+# by up to 9 ps of worst setup slack from a fresh reading.
+proc timing_deficits {} {
+  read_route_parasitics
+  set deficits {}
+  foreach {delay goal} [list max 0.0 min $::hold_goal] {
+    set total 0.0
+    set worst 0.0
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 \
+                        -endpoint_path_count 1 -slack_max $goal] {
+      set deficit [expr {[get_property $path_end slack] - $goal}]
+      set total [expr {$total + $deficit}]
+      set worst [expr {min($worst, $deficit)}]
+    }
+    lappend deficits $total $worst
+  }
+  lappend deficits [sta::max_slew_violation_count]
+  return $deficits
+}
+
+# The buffers and inverters of the clock network that drive a register's
+# clock pin, nearest first, up to depth levels. The walk passes through a
+# clock gate by its clock input, without offering the gate itself, and stops
+# at a port or at any other cell.
+proc clock_drivers {clock_pin depth} {
+  set drivers {}
+  set pin $clock_pin
+  for {set level 0} {$level < $depth} {incr level} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [[lindex $driver 0] instance]
+    set master [get_property $cell ref_name]
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    if {[string match ICG* $master]} {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+      continue
+    }
+    if {![regexp {^(BUF|INV|HB)} $master] || [llength $inputs] != 1} {
+      break
+    }
+    lappend drivers $cell
+    set pin [lindex $inputs 0]
+  }
+  return $drivers
+}
+
+# The clock pin of the register that owns a data or clock pin, or "" for a port
+proc register_clock_pin {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
+  }
+  set cell [$pin instance]
+  foreach clock_pin [get_pins -of_objects $cell] {
+    if {[dict exists $::register_clock_pins [get_full_name $clock_pin]]} {
+      return $clock_pin
+    }
+  }
+  return ""
+}
+
+# One round of clock swaps over the endpoints that still fail: the clock
+# buffers of the capturing register one step slower for setup (a later
+# capture) or faster for hold (an earlier one), and those of the launching
+# register the other way. Each swap moves the clock of every register below
+# that buffer, so it stays only if it lowers the failing check's deficit
+# without raising its worst, and leaves the other check's total and worst
+# deficit and the count of pins over the slew limit no worse. A swap that is
+# undone leaves the figures as they were, since each reading starts from the
+# parasitics. Run backend-13 ended on one setup endpoint whose path is a read
+# of an SRAM into a flop through SLVT cells only, with the flop SLVT as well,
+# where no data-path swap is left.
+proc clock_round {delay} {
+  set own_check [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
+  set late [expr {$delay eq "max" ? "slower" : "faster"}]
+  set early [expr {$delay eq "max" ? "faster" : "slower"}]
+  if {$delay eq "max"} {
+    lassign {0 1 2 3} own_total own_worst other_total other_worst
+  } else {
+    lassign {2 3 0 1} own_total own_worst other_total other_worst
+  }
+  set swaps 0
+  set paths [failing_paths $delay 0.0]
+  if {[llength $paths] == 0} {
+    return 0
+  }
+  set before [timing_deficits]
+  foreach path $paths {
+    lassign $path end_pin slack pins
+    set choices {}
+    set capture_clock [register_clock_pin $end_pin]
+    if {$capture_clock ne ""} {
+      foreach cell [clock_drivers $capture_clock $::clock_depth] {
+        lappend choices $cell $late
+      }
+    }
+    set launch_clock [register_clock_pin [lindex $pins 0]]
+    if {$launch_clock ne ""} {
+      foreach cell [clock_drivers $launch_clock $::clock_depth] {
+        lappend choices $cell $early
+      }
+    }
+    foreach {cell direction} $choices {
+      set master [get_property $cell ref_name]
+      set twin [vt_twin $master $direction]
+      if {$twin eq ""} {
+        continue
+      }
+      swap_cell $cell $twin
+      set after [timing_deficits]
+      set kept [expr {[lindex $after $own_total] > [lindex $before $own_total] + 0.01
+                      && [lindex $after $own_worst] >= [lindex $before $own_worst]
+                      && [lindex $after $other_total] >= [lindex $before $other_total] - 0.001
+                      && [lindex $after $other_worst] >= [lindex $before $other_worst]
+                      && [lindex $after 4] <= [lindex $before 4]}]
+      stage_note [format "clock swap %s: %s %s to %s, deficits from %s to %s" \
+        [expr {$kept ? "kept" : "undone"}] [get_full_name $cell] $master $twin \
+        [lmap value $before {format %.1f $value}] [lmap value $after {format %.1f $value}]]
+      if {!$kept} {
+        swap_cell $cell $master
+        continue
+      }
+      set before $after
+      incr swaps
+      if {[get_property $end_pin $own_check] >= 0} {
         break
       }
     }
@@ -323,7 +474,27 @@ report_timing_state "hold swaps"
 if {[worst_setup_slack] < $setup_before_hold - 0.05} {
   stage_fail "the hold swaps took the worst setup slack from $setup_before_hold to [worst_setup_slack] ps"
 }
-stage_note "$slew_swapped swaps for slew, $setup_swapped for setup, $hold_swapped for hold"
+
+# Clock: what the data-path swaps left, one clock buffer at a time
+set clock_depth 3
+set register_clock_pins [dict create]
+foreach clock_pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $clock_pin] 1
+}
+set clock_swapped 0
+foreach delay {max min} {
+  for {set round 1} {$round <= $swap_rounds} {incr round} {
+    set swaps [clock_round $delay]
+    stage_note "clock round $round for [expr {$delay eq "max" ? "setup" : "hold"}]: $swaps clock buffers swapped"
+    incr clock_swapped $swaps
+    if {$swaps == 0} {
+      break
+    }
+  }
+}
+read_route_parasitics
+report_timing_state "clock swaps"
+stage_note "$slew_swapped swaps for slew, $setup_swapped for setup, $hold_swapped for hold, $clock_swapped of clock buffers"
 
 # Hold the result to swaps: the same cells at the same places on the same nets,
 # each in its own family, and the same wires
