@@ -278,6 +278,16 @@ the run's own reports at SS unless a column says otherwise.
      - 1 router marker (M2 spacing) after 64 iterations; sign-off's routing and drc pass
      - 126,133 in the SLVT count
      - 19,820 cells
+   * - backend-14
+     - baa1896, with bb8d61f and 0d73432 pulled during the detailed route; ``make signoff`` from an empty build folder on a new build machine, one invocation
+     - every stage from synthesis through detailed routing; stopped in the detailed route's 12th iteration at the end of the session; no ECO, sign-off or own check
+     - -14.9 placed, -39.3 after the tree, -7.7 at global routing
+     - -0.15 placed, -0.01 at global routing
+     - -0.4 after the tree, +5.0 at global routing
+     - none
+     - 1 router violation at the 11th iteration when stopped
+     - 109,417 synthesized
+     - \-
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes

@@ -9,17 +9,22 @@ thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
 **The block is not signed off.** The RTL is frozen at commit `0287413`,
-with one later fix (below). Run `backend-13` (commit `8c9e589`,
-`runs/backend-13.rst`) is `make signoff` from an empty build folder in a
-fresh clone: synthesis, every stage to the routed and filled GDS, the
-hand-off views, `signoff run --record` and the own checks. The command ran
-twice on that folder, since the first pass was stopped in global routing
-and the second ran again from the stage whose input had changed. Its
-sign-off gives SIGNOFF FAIL: 27 groups pass; slack is open on one setup
-endpoint (-1.0 ps) and one hold endpoint (-0.6 ps), and electrical fails
-only because its pending row, written for run `backend-12`'s slew misses,
-now covers nothing; every slew, capacitance and fanout item passed, and the
+with one later fix (below). The figures below come from run `backend-13`
+(commit `8c9e589`, `runs/backend-13.rst`): `make signoff` from an empty
+build folder in a fresh clone, which ran to the end in two invocations and
+gave SIGNOFF FAIL: 27 groups pass; slack is open on one setup endpoint
+(-1.0 ps) and one hold endpoint (-0.6 ps), and electrical failed only
+because its pending row, written for run `backend-12`'s slew misses,
+covered nothing; every slew, capacitance and fanout item passed, and the
 row is removed. Every miss is in `signoff/pending` and the run record.
+
+Run `backend-14` (`runs/backend-14.rst`) is the same command in one
+invocation on a new build machine, with the timing ECO's new clock rounds
+(commit `0d73432`). It repeated run `backend-13`'s figures to
+the digit through global routing, but its detailed route ran far slower
+on this machine (1 h 22 min for the first iteration alone), and the run
+was stopped in the route's 12th iteration, with one violation left, when
+the session ended. It has no sign-off.
 
 ![Routed layout, run backend-13](runs/img/routed.png)
 
@@ -159,6 +164,10 @@ Closed in this version:
   to the end.
 - Electrical: every slew, capacitance and fanout item passes on the layout
   of run `backend-13`.
+- The open items of the bench stand in `signoff/pending` beside those of
+  the layout, as project rows (`own_*`): sign-off keeps one list of open
+  items and stops with an error when a `tb/pending` stands beside
+  `signoff/pending`, so the bench has no list of its own.
 
 Open:
 
@@ -168,8 +177,11 @@ Open:
   table shows `dm_s6` as the one negative stage. Hold at FF misses by
   0.6 ps on one endpoint in both modes, `sm_s0_right_slot[4]` to
   `sm_s1_search_word[239]`. Closing them needs sizing or buffers on routed
-  nets, which the ECO's swaps cannot do; an ECO that routes new cells has
-  not been written.
+  nets, or moving the clock of the registers at either end; an ECO that
+  routes new cells has not been written. The ECO's clock rounds (commit
+  `0d73432`), which swap the clock buffers above the two registers and
+  judge each swap on the whole design's deficits, have run only in a probe on the clock tree's
+  database with placement estimates (run `backend-14`), not on a route.
 - The verdict of run `backend-13` is SIGNOFF FAIL only through the
   electrical group's stale pending row, which covered nothing once the
   slew misses were gone; the row is removed, and no sign-off has run
@@ -208,6 +220,10 @@ Open:
   are not used, since they removed the swapped cells' wires in a probe;
   the clock-gate exclusion is written twice, in the path rounds and in the
   slew rounds, and the threshold-voltage suffix is parsed in two procedures.
+  The clock rounds read both corners' parasitics again for every trial,
+  which took about a minute a trial in a probe, since the incremental
+  timing drifted after a clock swap and its undoing; they look up the
+  tree at most three levels and never swap a clock gate.
 - The hold margin at global routing stays at 5 ps, though the routed hold
   falls about 8.5 ps below that estimate: at 12 ps the repair there ran for
   over an hour (run `backend-13`), and the ECO's hold rounds, which can only
