@@ -46,7 +46,7 @@ Detailed placement and its repair      00:42       34         19
 Cloning                                00:44       2          1
 Clock tree and its repair              01:04       20         11
 Global routing and its repair          02:09       65         44
-Detailed routing                       stopped       over 234      143
+Detailed routing                       stopped     over 234   143
 =====================================  ==========  =========  ===========
 
 Every stage took longer than on the machine of run ``backend-13``. From
