@@ -71,16 +71,25 @@ proc failing_paths {delay goal} {
 # The timer's worst-slack report gave -1,066.9 ps after a single swap in a
 # probe on the backend-11 route, while the path search found the same worst
 # path as before the swap.
+# {worst total count} of the endpoints under the goal, each slack counted
+# from the goal: 0 and 0 when none is under it
+proc deficit_summary {delay goal} {
+  set worst 0.0
+  set total 0.0
+  set count 0
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $goal] {
+    set deficit [expr {[get_property $path_end slack] - $goal}]
+    set worst [expr {min($worst, $deficit)}]
+    set total [expr {$total + $deficit}]
+    incr count
+  }
+  return [list $worst $total $count]
+}
 proc report_timing_state {step} {
   foreach {delay check} {max setup min hold} {
-    set worst 0.0
-    set total 0.0
-    set paths [failing_paths $delay 0]
-    foreach path $paths {
-      set worst [expr {min($worst, [lindex $path 1])}]
-      set total [expr {$total + [lindex $path 1]}]
-    }
-    stage_note [format "%s: %s %.1f ps, %d endpoints, %.1f ps in all" $step $check $worst [llength $paths] $total]
+    lassign [deficit_summary $delay 0.0] worst total count
+    stage_note [format "%s: %s %.1f ps, %d endpoints, %.1f ps in all" $step $check $worst $count $total]
   }
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -105,6 +114,12 @@ proc vt_twin {master direction} {
   return $twin
 }
 
+# Clock gates are never swapped, since a swap there would move the clock of
+# their registers; the clock rounds walk through them instead.
+proc is_clock_gate {master} {
+  return [string match ICG* $master]
+}
+
 # Swap through the timer's own network edit, so that it times the new cell.
 # The resizer's repair_timing is not used: its swaps removed the wires of the
 # swapped cells' nets in a probe on the backend-11 route, which the check at
@@ -124,47 +139,43 @@ proc cell_slack {cell property} {
   return $worst
 }
 
-# The swaps that may mend a failing path, as {cell twin} pairs: every cell
-# that drives a point of the path, the launching flop included, one step
+# The swaps that may mend a failing path, as {cell direction} pairs: every
+# cell that drives a point of the path, the launching flop included, one step
 # faster for setup or slower for hold, and the capturing flop. For setup its
-# faster twin needs less setup time; for hold both of its twins are tried,
-# slower first, since the hold time of a flop differs between its twins. Clock
-# gates are left alone, since a swap there would move the clock of their
-# registers.
+# faster twin needs less setup time; for hold it is tried slower, then
+# faster, since the hold time of a flop differs between its twins. Clock
+# gates are left out.
 proc swap_choices {delay end_pin pins} {
   set direction [expr {$delay eq "max" ? "faster" : "slower"}]
   set choices {}
   foreach pin $pins {
     if {[get_property $pin direction] eq "output"} {
-      set cell [$pin instance]
-      lappend choices $cell [vt_twin [get_property $cell ref_name] $direction]
+      lappend choices [$pin instance] $direction
     }
   }
   if {![$end_pin is_top_level_port]} {
-    set cell [$end_pin instance]
-    set master [get_property $cell ref_name]
-    lappend choices $cell [vt_twin $master $direction]
+    lappend choices [$end_pin instance] $direction
     if {$delay eq "min"} {
-      lappend choices $cell [vt_twin $master faster]
+      lappend choices [$end_pin instance] faster
     }
   }
   set swappable {}
-  foreach {cell twin} $choices {
+  foreach {cell direction} $choices {
     set inst [sta::sta_to_db_inst $cell]
-    if {$twin ne "" && $inst ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
-      lappend swappable $cell $twin
+    if {$inst ne "NULL" && ![is_clock_gate [[$inst getMaster] getName]]} {
+      lappend swappable $cell $direction
     }
   }
   return $swappable
 }
 
-# One round over the endpoints under the goal: each cell on an endpoint's
-# worst path moves one step faster for setup, or slower for hold, until the
-# endpoint meets the goal, as swap_choices offers them. A swap stays only if the other check keeps its
-# slack on every pin of that cell: hold at least hold_goal (or what it had)
-# after a setup swap, and setup at least hold_setup_reserve before and 0 after
-# a hold swap; only if the endpoint gains; and only if no pin goes over the
-# slew limit. In a probe on the backend-12 route, the capturing flop of the
+# One round over the endpoints under the goal: the cells that swap_choices
+# offers for an endpoint's worst path move one step each, until the endpoint
+# meets the goal. A swap stays only if the other check keeps its slack on
+# every pin of that cell: hold at least hold_goal (or what it had) after a
+# setup swap, and setup at least hold_setup_reserve before and 0 after a hold
+# swap; only if the endpoint gains; and only if no pin goes over the slew
+# limit. In a probe on the backend-12 route, the capturing flop of the
 # last setup miss one step faster took it from -3.8 to -1.0 ps, and the
 # launching flop of the worst hold miss, a scan-data path with no logic cell,
 # one step slower took it from -3.2 to +3.9 ps.
@@ -174,9 +185,10 @@ proc swap_round {delay goal} {
   set swaps 0
   foreach path [failing_paths $delay $goal] {
     lassign $path end_pin slack pins
-    foreach {cell twin} [swap_choices $delay $end_pin $pins] {
+    foreach {cell direction} [swap_choices $delay $end_pin $pins] {
       set master [get_property $cell ref_name]
-      if {[vt_twin $master faster] ne $twin && [vt_twin $master slower] ne $twin} {
+      set twin [vt_twin $master $direction]
+      if {$twin eq ""} {
         continue
       }
       set other_before [cell_slack $cell $other]
@@ -216,14 +228,7 @@ proc timing_deficits {} {
   read_route_parasitics
   set deficits {}
   foreach {delay goal} [list max 0.0 min $::hold_goal] {
-    set total 0.0
-    set worst 0.0
-    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 \
-                        -endpoint_path_count 1 -slack_max $goal] {
-      set deficit [expr {[get_property $path_end slack] - $goal}]
-      set total [expr {$total + $deficit}]
-      set worst [expr {min($worst, $deficit)}]
-    }
+    lassign [deficit_summary $delay $goal] worst total
     lappend deficits $total $worst
   }
   lappend deficits [sta::max_slew_violation_count]
@@ -249,7 +254,7 @@ proc clock_drivers {clock_pin depth} {
     set cell [[lindex $driver 0] instance]
     set master [get_property $cell ref_name]
     set inputs [get_pins -of_objects $cell -filter "direction==input"]
-    if {[string match ICG* $master]} {
+    if {[is_clock_gate $master]} {
       set pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
       continue
     }
@@ -399,7 +404,7 @@ proc slew_round {} {
     set driver [lindex $driver 0]
     set inst [sta::sta_to_db_inst [$driver instance]]
     if {$inst eq "NULL" || [$inst getName] in $tried
-        || [string match ICG* [[$inst getMaster] getName]]} {
+        || [is_clock_gate [[$inst getMaster] getName]]} {
       continue
     }
     lappend tried [$inst getName]

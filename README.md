@@ -218,12 +218,14 @@ Open:
   look ahead, one step a round; each timing swap counts every pin over the
   slew limit again, which makes a round slow; and the resizer's own swaps
   are not used, since they removed the swapped cells' wires in a probe;
-  the clock-gate exclusion is written twice, in the path rounds and in the
-  slew rounds, and the threshold-voltage suffix is parsed in two procedures.
+  and the threshold-voltage suffix is parsed in two procedures.
   The clock rounds read both corners' parasitics again for every trial,
   which took about a minute a trial in a probe, since the incremental
-  timing drifted after a clock swap and its undoing; they look up the
-  tree at most three levels and never swap a clock gate.
+  timing drifted after a clock swap and its undoing. That drift was seen
+  only with placement estimates, and its cause was not found; whether it
+  happens with the route's SPEF, which would let the rounds time
+  incrementally, was not tried. They look up the tree at
+  most three levels and never swap a clock gate.
 - The hold margin at global routing stays at 5 ps, though the routed hold
   falls about 8.5 ps below that estimate: at 12 ps the repair there ran for
   over an hour (run `backend-13`), and the ECO's hold rounds, which can only
