@@ -103,5 +103,18 @@ path list cut to three paths a group, showed two things:
   -2,237.9 ps, with the hold deficit from -6,337.9 to -5,430.2 ps and no pin
   over the slew limit. Each trial took about a minute there.
 
-The hold half of the clock rounds did not run in the probe, which was
-stopped to leave the memory to the detailed route.
+That probe was stopped to leave the memory to the detailed route. A second
+probe, of commit ``bbdf247`` on the same database after the run had
+stopped, with one path a group, one round and one level of clock buffers,
+ran the hold round with the capturing flop's choices and both clock
+rounds to the end of the stage, including its layout check::
+
+    flow: hold round 1: 2 cells made slower
+    flow: clock round 1 for setup: 1 clock buffers swapped
+    flow: clock round 1 for hold: 2 clock buffers swapped
+    flow: clock swaps: setup -50.4 ps, 172 endpoints, -2329.3 ps in all
+    flow: clock swaps: hold -20.8 ps, 810 endpoints, -4316.4 ps in all
+    flow: 5 cells swapped to another threshold voltage, every wire kept
+
+Neither probe ran on a route, so neither says what the rounds do to the
+last misses of run ``backend-13``.
