@@ -288,6 +288,16 @@ the run's own reports at SS unless a column says otherwise.
      - 1 router violation at the 11th iteration when stopped
      - 109,417 synthesized
      - \-
+   * - backend-15
+     - 1cad3c8, with bd6372d pulled before the sign-off; ``make signoff`` resumed on run backend-14's build folder
+     - detailed route, ECO with its clock rounds, fill, GDS, views, ``signoff run --record`` and own checks; SIGNOFF PASS
+     - -45.7 routed and extracted, +0.9 after the ECO and at sign-off
+     - -0.76 routed, 0 after the ECO
+     - -3.5 routed, +1.1 at FF after the ECO and at sign-off
+     - none
+     - 1 router marker (M2 spacing) after 64 iterations; sign-off's routing and drc pass
+     - 126,133 in the SLVT count
+     - 19,820 cells
    * - ci-3
      - 4255b46
      - ``.ci/run`` on a fresh clone with an empty HOME, 57 minutes

@@ -8,27 +8,26 @@ leave on one 64-bit AXI4-Stream output, and an APB3 port holds the frame size,
 thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
-**The block is not signed off.** The RTL is frozen at commit `0287413`,
-with one later fix (below). The figures below come from run `backend-13`
-(commit `8c9e589`, `runs/backend-13.rst`): `make signoff` from an empty
-build folder in a fresh clone, which ran to the end in two invocations and
-gave SIGNOFF FAIL: 27 groups pass; slack is open on one setup endpoint
-(-1.0 ps) and one hold endpoint (-0.6 ps), and electrical failed only
-because its pending row, written for run `backend-12`'s slew misses,
-covered nothing; every slew, capacitance and fanout item passed, and the
-row is removed. Every miss is in `signoff/pending` and the run record.
-
-Run `backend-14` (`runs/backend-14.rst`) is the same command in one
-invocation on a new build machine, with the timing ECO's new clock rounds
-(commit `0d73432`). It repeated run `backend-13`'s figures to
-the digit through global routing, but its detailed route ran far slower
-on this machine (1 h 22 min for the first iteration alone), and the run
-was stopped in the route's 12th iteration, with one violation left, when
-the session ended. It has no sign-off.
+**Run `backend-15` gave SIGNOFF PASS.** The RTL is frozen at commit
+`0287413`, with one later fix (below). The figures below come from run
+`backend-15` (commit `1cad3c8`, with `bd6372d` pulled in before its sign-off,
+`runs/backend-15.rst`): `make signoff` resumed on the build folder of run
+`backend-14`, which had built every stage from an empty folder through
+global routing on this build machine. The detailed route, the timing ECO,
+fill, GDS, views, `signoff run --record` and the own checks ran in this
+invocation. Every group that applies passes, slack included (setup +0.9 ps
+at SS, hold +1.1 ps at FF), after the ECO's clock rounds swapped one clock
+buffer for each of run `backend-13`'s last two misses. The items still open
+are the cell count (2.2 times the plan) and the bench's listed weaknesses,
+all in `signoff/pending`. No single invocation of `make signoff` from an
+empty folder has reached the end on this machine, which needs about eight
+hours for it.
 
 ![Routed layout, run backend-13](runs/img/routed.png)
 
-The picture shows run `backend-13` from its GDS: signal wires on M2 to M7
+The picture shows run `backend-13` from its GDS, whose layout differs from
+run `backend-15`'s only in the threshold voltage of the cells that the ECO
+swapped (same outlines): signal wires on M2 to M7
 over the logic, the M7 straps and the M8 and M9 mesh, and the SRAMs without
 signal wires (the kit ships no layout for them).
 
@@ -67,29 +66,29 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Floorplan and scan check | pass | PASS: fixed outline, aspect 1.60, 53.1% at floorplan, 16 chains | `place-4` | `11361c4` |
 | Placed WNS at SS, `func` | >= -47 ps | -14.9 ps, TNS -0.15 ns | `backend-9` | `8869037` |
 | Per-stage slack before layout | every stage positive, arithmetic <= 235 ps to spare | PASS, 56.0 to 232.3 ps | `place-4` | `0287413` |
-| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-13` | `8c9e589` |
+| Matcher register fanout | <= 24 loads | PASS on the final database, worst 24 | `backend-15` | `1cad3c8` |
 | Setup at SS after the clock tree | no negative slack | -47.0 ps, TNS -3.63 ns (placement estimates) | `backend-9` | `7b22d6b` |
 | Per-stage slack after the clock tree | every stage positive, arithmetic <= 235 ps to spare | 5 stages negative by 8.9 to 33.2 ps, none above 235 ps (open) | `backend-3` | `0287413` |
-| Clock insertion and skew at the registers | recorded | `clk` 416.3 to 612.3 ps over 22,991 sinks (mean 508.1 ps, skew 196.1 ps) on the extracted route; `pclk` 117.5 to 128.2 ps | `backend-13` | `8c9e589` |
-| SLVT share | <= 28% | 11.84% of 126,133 cells; the failing input (a third of the cells SLVT) fails the check | `backend-13` | `8c9e589` |
+| Clock insertion and skew at the registers | recorded | `clk` 416.3 to 612.3 ps over 22,991 sinks (mean 508.1 ps, skew 196.1 ps) on the extracted route; `pclk` 117.5 to 128.2 ps | `backend-15` | `1cad3c8` |
+| SLVT share | <= 28% | 11.84% of 126,133 cells; the failing input (a third of the cells SLVT) fails the check | `backend-15` | `1cad3c8` |
 | Setup at SS at global routing | no negative slack | -7.7 ps, TNS -0.01 ns, 3 endpoints, after repair of every failing endpoint (open) | `backend-13` | `8c9e589` |
 | Hold after repair | no negative slack | +5.0 ps at global routing, both corners, 994 hold buffers | `backend-13` | `8c9e589` |
 | Global-route overflow | none | none | `backend-13` | `8c9e589` |
 | Port registers of `clk` | within 47.05 ps of the mean at every corner | PASS, sign-off's clocks group on the routed layout | `backend-13` | `8c9e589` |
-| Detailed routing | no violations | 1 M2 spacing marker (VDD against a clock net) after 64 iterations (2 h 23 min, 47.7 GB peak) (open) | `backend-13` | `8c9e589` |
-| Timing ECO on the routed database | every wire kept | 102 cells swapped to another threshold voltage, flops included, every cell, place, net and wire checked unchanged; setup -45.7 to -1.0 ps, hold -3.5 ps on 20 endpoints to -0.6 ps on one, slew misses 6 to none at the ECO's reading | `backend-13` | `8c9e589` |
-| Setup at SS, routed | no negative slack | -1.0 ps, 1 endpoint (open) | `backend-13` | `8c9e589` |
-| Hold, routed | no negative slack | -0.6 ps at FF, 1 endpoint, both modes (open) | `backend-13` | `8c9e589` |
-| Per-stage slack, routed | every stage positive | `dm_s6` -1.0 ps, every other stage positive (open) | `backend-13` | `8c9e589` |
-| Utilization of the final database | recorded | 60.7% of the core, cells and macros, fill left out | `backend-13` | `8c9e589` |
-| Final netlist against the synthesized one | proved equal | PASS | `backend-13` | `8c9e589` |
-| Final netlist against the RTL | proved equal | PASS, the rtl group; 1 of 71,289 compare points rests on 20,000 random cycles | `backend-13` | `8c9e589` |
-| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-13` | `8c9e589` |
-| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-13` | `8c9e589` |
-| Power and IR drop at SS | recorded, drop <= 3% | 88.14 mW; ir PASS | `backend-13` | `8c9e589` |
-| DRC, LVS, electrical, clocks | sign-off | drc, lvs and clocks pass; every electrical item passes, the group failed only on its stale pending row (removed) | `backend-13` | `8c9e589` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 27 groups pass; slack open (-1.0 ps setup, -0.6 ps hold, one endpoint each); electrical failed on its stale pending row alone (removed) | `backend-13` | `8c9e589` |
-| `make signoff` from an empty build folder | every stage rebuilt, sign-off and own checks run | ran to the end in two invocations on one build folder, the second from the cloning stage (see the record) | `backend-13` | `8c9e589` |
+| Detailed routing | no violations | 1 M2 spacing marker (VDD against a clock net) after 64 iterations (4 h 7 min at 13 threads, 47.8 GB peak); sign-off's routing and drc pass (open as a router marker) | `backend-15` | `1cad3c8` |
+| Timing ECO on the routed database | every wire kept | 115 cells swapped to another threshold voltage, flops and 2 clock buffers included, every cell, place, net and wire checked unchanged; setup -45.7 ps to none under 0, hold -3.5 ps on 20 endpoints to none under 1.1 ps | `backend-15` | `1cad3c8` |
+| Setup at SS, routed | no negative slack | +0.9 ps, sign-off's slack group | `backend-15` | `1cad3c8` |
+| Hold, routed | no negative slack | +1.1 ps at FF, both modes, sign-off's slack group | `backend-15` | `1cad3c8` |
+| Per-stage slack, routed | every stage positive, arithmetic <= 235 ps to spare | PASS, `dm_s6` +0.9 ps the least, `sm_s4` 72.0 ps the most of the arithmetic stages | `backend-15` | `1cad3c8` |
+| Utilization of the final database | recorded | 60.7% of the core, cells and macros, fill left out | `backend-15` | `1cad3c8` |
+| Final netlist against the synthesized one | proved equal | PASS | `backend-15` | `1cad3c8` |
+| Final netlist against the RTL | proved equal | PASS, the rtl group; 1 of 71,289 compare points rests on 20,000 random cycles | `backend-15` | `1cad3c8` |
+| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-15` | `1cad3c8` |
+| Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-15` | `1cad3c8` |
+| Power and IR drop at SS | recorded, drop <= 3% | 88.14 mW; ir PASS | `backend-15` | `1cad3c8` |
+| DRC, LVS, electrical, clocks | sign-off | PASS, every item | `backend-15` | `1cad3c8` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass; frozen, antenna, rebuilt, levels and record not applicable | `backend-15` | `1cad3c8` |
+| `make signoff` from an empty build folder | every stage rebuilt, sign-off and own checks run | two invocations on one build folder: run `backend-14` from an empty folder through global routing, run `backend-15` from the detailed route to the end (see the records) | `backend-15` | `1cad3c8` |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
 is the frozen RTL and whose bench has the scenes added after the freeze. The
@@ -153,7 +152,10 @@ Closed in this version:
   its launching flop included, slower. In run `backend-13` it took setup
   from -45.7 ps on 61 endpoints to -1.0 ps on one, hold from -3.5 ps on
   20 endpoints to -0.6 ps on one, and the six pins over the slew limit to
-  none, with 102 cells swapped.
+  none, with 102 cells swapped. Clock rounds then swap the clock buffers
+  above the registers at either end of what is left, judged on the whole
+  design's setup, hold and slew deficits; in run `backend-15` they took the
+  last setup and hold misses with one swap each, 115 cells swapped in all.
 - `make signoff` from an empty build folder (run `backend-13`): synthesis,
   every stage to the routed and filled GDS, the views, the whole sign-off
   with `--record` and the own checks. The command ran twice on the same
@@ -164,6 +166,8 @@ Closed in this version:
   to the end.
 - Electrical: every slew, capacitance and fanout item passes on the layout
   of run `backend-13`.
+- Sign-off (run `backend-15`): SIGNOFF PASS, every group that applies,
+  slack and the per-stage table included.
 - The open items of the bench stand in `signoff/pending` beside those of
   the layout, as project rows (`own_*`): sign-off keeps one list of open
   items and stops with an error when a `tb/pending` stands beside
@@ -171,21 +175,16 @@ Closed in this version:
 
 Open:
 
-- Timing (run `backend-13`). Setup at SS misses by 1.0 ps on one
-  endpoint, a read-data pin of `ring_dense1` to a lane's
-  `dm_s6_difference`, whose logic cells are all SLVT already; the per-stage
-  table shows `dm_s6` as the one negative stage. Hold at FF misses by
-  0.6 ps on one endpoint in both modes, `sm_s0_right_slot[4]` to
-  `sm_s1_search_word[239]`. Closing them needs sizing or buffers on routed
-  nets, or moving the clock of the registers at either end; an ECO that
-  routes new cells has not been written. The ECO's clock rounds (commit
-  `0d73432`), which swap the clock buffers above the two registers and
-  judge each swap on the whole design's deficits, have run only in a probe on the clock tree's
-  database with placement estimates (run `backend-14`), not on a route.
-- The verdict of run `backend-13` is SIGNOFF FAIL only through the
-  electrical group's stale pending row, which covered nothing once the
-  slew misses were gone; the row is removed, and no sign-off has run
-  since.
+- Timing margins are thin (run `backend-15`): setup +0.9 ps at SS and hold
+  +1.1 ps at FF after the ECO. The ECO's clock rounds closed the last two
+  misses of run `backend-13` by slowing the leaf clock buffer above a dense
+  lane's `dm_s6_difference` (LVT to RVT) and speeding the one above
+  `sm_s1_search_word` (LVT to SLVT). An ECO that sizes or buffers on routed
+  nets has not been written.
+- The sign-off of run `backend-15` comes from two invocations on one build
+  folder (runs `backend-14` and `backend-15`), since the command needs about
+  eight hours on the current build machine. No single invocation from an
+  empty folder has reached the end there.
 - The detailed route keeps one M2 spacing marker, between the VDD rail and
   a dense window clock net; sign-off's drc and routing groups pass with it.
 - The design is 2.2 times the planned cell count at six lanes, the nearest
