@@ -50,9 +50,9 @@ from the 6th iteration to the 64th::
     [INFO DRT-0267] cpu time = 46:16:05, elapsed time = 04:06:34, memory = 42898.93 (MB), peak = 47847.88 (MB)
     flow: 1 routing violations
 
-The first four iterations took 3 h 35 min. The later ones alternate
-between tiles around the guides, about 11 s each, and the stubborn tiles
-around the marker, 1.5 to 8 min each.
+The first four iterations took 3 h 27 min (54.8, 83.8, 48.8 and 19.3 min).
+The later ones alternate between tiles around the guides, about 11 s each,
+and the stubborn tiles around the marker, 1.4 to 5.6 min each.
 
 The timing ECO
 --------------
@@ -87,8 +87,8 @@ path from ``sm_s0_right_slot[4]`` earlier. Neither swap left a setup
 endpoint under 0 or a hold endpoint under 1.1 ps, and neither raised the
 hold deficit against the goal.
 The stage's layout check found every cell, place, net and wire unchanged.
-The clock rounds took four readings of both corners' extracted parasitics,
-about a minute each.
+The clock rounds read both corners' extracted parasitics four times, once
+before and once after each trial, and the whole stage took 31 minutes.
 
 Since the stage's own reading left no endpoint under 0, commit ``bd6372d``
 took the ``pumori_sde:slack`` and ``own_stage_slack`` rows out of
@@ -155,8 +155,7 @@ Verdict                                SIGNOFF FAIL            SIGNOFF PASS
 
 Both margins are thin: 0.9 ps of setup and 1.1 ps of hold on this layout.
 Flat timing at a top level can read hold inside a block a few ps worse than
-the block alone, so the integration notes' hold margin at the block's ports
-should be checked against these figures.
+the block alone, and the integration notes give no hold margin for that.
 
 Own checks
 ----------

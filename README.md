@@ -87,7 +87,7 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-15` | `1cad3c8` |
 | Power and IR drop at SS | recorded, drop <= 3% | 88.14 mW; ir PASS | `backend-15` | `1cad3c8` |
 | DRC, LVS, electrical, clocks | sign-off | PASS, every item | `backend-15` | `1cad3c8` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass; frozen, antenna, rebuilt, levels and record not applicable | `backend-15` | `1cad3c8` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass; frozen, antenna, rebuilt, levels and record not applicable | `backend-15` | `bd6372d` |
 | `make signoff` from an empty build folder | every stage rebuilt, sign-off and own checks run | two invocations on one build folder: run `backend-14` from an empty folder through global routing, run `backend-15` from the detailed route to the end (see the records) | `backend-15` | `1cad3c8` |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
@@ -176,11 +176,10 @@ Closed in this version:
 Open:
 
 - Timing margins are thin (run `backend-15`): setup +0.9 ps at SS and hold
-  +1.1 ps at FF after the ECO. The ECO's clock rounds closed the last two
-  misses of run `backend-13` by slowing the leaf clock buffer above a dense
-  lane's `dm_s6_difference` (LVT to RVT) and speeding the one above
-  `sm_s1_search_word` (LVT to SLVT). An ECO that sizes or buffers on routed
-  nets has not been written.
+  +1.1 ps at FF after the ECO. A top that times the block flat can read its
+  inner hold a few ps worse than this, and the integration notes give no
+  margin for it. An ECO that sizes or buffers on routed nets has not been
+  written.
 - The sign-off of run `backend-15` comes from two invocations on one build
   folder (runs `backend-14` and `backend-15`), since the command needs about
   eight hours on the current build machine. No single invocation from an
