@@ -27,15 +27,17 @@ module sde_config_rx
   // Copy on the first cycle of a new request
   assign copy = request_sync & ~commit_ack;
 
-  // Follow the request with the acknowledge
+  // Follow the request with the acknowledge, and request a reload from the first
+  // cycle out of reset until the first copy. The request stays low in reset, so
+  // that the APB side starts no transfer that the core cannot acknowledge.
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_ack <= 1'b0;
-      reload_req <= 1'b1;
+      reload_req <= 1'b0;
       loaded <= 1'b0;
     end else begin
       commit_ack <= request_sync;
-      reload_req <= reload_req & ~copy;
+      reload_req <= ~loaded & ~copy;
       loaded <= loaded | copy;
     end
   end
