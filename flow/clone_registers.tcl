@@ -92,8 +92,8 @@ proc centre_of {sinks} {
 }
 
 # Copy a register with its data, clock and enable inputs
-# The scan input of a copy is tied to its own output later, so a copy stays out
-# of the chain and adds no load to the flop before its original.
+# The scan input of a copy is tied to its own output until the cloning stage
+# stitches the chains again over every scan flop.
 proc copy_register {inst name} {
   set copy [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $name]
   foreach iterm [$inst getITerms] {

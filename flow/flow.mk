@@ -76,11 +76,11 @@ $(eval $(call tcl_stage,2_4_pdn,$(FLOW_DIR)/2_3_pins.odb,pdn))
 $(eval $(call tcl_stage,2_5_taps,$(FLOW_DIR)/2_4_pdn.odb,taps))
 $(eval $(call tcl_stage,2_6_scan,$(FLOW_DIR)/2_5_taps.odb,scan))
 $(eval $(call tcl_stage,3_1_global,$(FLOW_DIR)/2_6_scan.odb $(flow_sdc),global_place))
-$(eval $(call tcl_stage,3_2_stitch,$(FLOW_DIR)/3_1_global.odb,scan_stitch))
+$(eval $(call tcl_stage,3_2_stitch,$(FLOW_DIR)/3_1_global.odb flow/scan_order.tcl,scan_stitch))
 $(eval $(call tcl_stage,3_3_place,$(FLOW_DIR)/3_2_stitch.odb flow/clone_registers.tcl $(flow_sdc),place))
 
 # Back-end stages, which share their own settings
-$(eval $(call tcl_stage,3_5_clone,$(FLOW_DIR)/3_3_place.odb flow/backend.tcl flow/clone_registers.tcl $(flow_sdc),clone))
+$(eval $(call tcl_stage,3_5_clone,$(FLOW_DIR)/3_3_place.odb flow/backend.tcl flow/clone_registers.tcl flow/scan_order.tcl $(flow_sdc),clone))
 $(eval $(call tcl_stage,4_1_cts,$(FLOW_DIR)/3_5_clone.odb flow/backend.tcl $(flow_sdc),cts))
 $(eval $(call tcl_stage,5_1_grt,$(FLOW_DIR)/4_1_cts.odb flow/backend.tcl $(flow_sdc),global_route))
 $(eval $(call tcl_stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb flow/backend.tcl $(flow_sdc),route))
