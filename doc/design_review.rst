@@ -124,7 +124,7 @@ Plan review
      - Medium
      - The extension lets same-step checks run one step later, and the budget
        counts flush, fill and triangulation: about 11,300 cycles per band
-       nominal and 14,600 at most, against 19,200.
+       nominal, against 19,200.
      - Bench run ``test=workload`` (445.0 Mpixel/s on two 1024 x 48 frames
        of mixed and occluded scenes). Passing. A workload on a near plane
        alone is not run.

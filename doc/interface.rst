@@ -65,23 +65,24 @@ left and a right frame are therefore always paired, also after a core reset
 that fell between their starts.
 
 Within a frame the two inputs are independent. Each input accepts a beat
-whenever its line buffer has room for the row, so one input can run up to
-about 15 rows ahead of the other while the dense matcher waits for the slower
-image.
+whenever its line buffer has room for the row, so one input can run ahead of
+the other by up to 16 rows at a frame start, and by as few as about 5 rows
+later in a frame.
 
 Frames in flight. The input accepts the first beat of a new frame while the
 previous frame is still being matched, but not of a third frame: the first
 beat of frame ``N + 2`` waits until the last output beat of frame ``N`` has
-been accepted.
+been accepted, and is accepted no earlier than the ``clk`` edge after the one
+that accepts that beat.
 
 Output stream. The output carries ``H`` rows of ``W / 8`` beats for each
 frame, in the order of the input frames, with ``tuser`` on the first beat of
 a frame and ``tlast`` on the last beat of every row. ``tdata`` holds eight
 disparities, 255 marking an invalid pixel. Once ``m_disp_tvalid`` is high it
 stays high, with the same data, until the beat is accepted. Backpressure
-never changes a disparity. A core reset clears ``m_disp_tlast`` and
-``m_disp_tuser`` along with ``m_disp_tvalid``, so every one-bit output is
-known from the first cycle in reset.
+never changes a disparity. A core reset holds ``m_disp_tvalid`` low from the
+first cycle in reset and clears ``m_disp_tlast`` and ``m_disp_tuser`` from the
+second.
 
 Latency. Without backpressure, the output beat that holds a pixel appears
 exactly 10 ``clk`` cycles after the plane coefficients of its last pixel are
@@ -92,7 +93,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Bits not listed read as zero and
-ignore writes.
+ignore writes. A write takes effect at the ``apb_pclk`` edge that samples its
+setup phase, or, for a write that waits for ``BUSY``, at the edge at which it
+stops waiting.
 
 =========  =============  ======  ==============================================
 Address    Name           Access  Fields
@@ -114,7 +117,9 @@ chapter: ``FRAME`` is ``0x0300_0080``, ``SUPPORT`` ``0x0000_010E``, ``DENSE``
 
 ``BUSY`` is high while a configuration transfer to the core is in progress.
 ``LOADED`` is high once the core holds a configuration received since its
-last reset. It reaches ``STATUS`` through a two-stage synchronizer.
+last reset. It reaches ``STATUS`` through a two-stage synchronizer, so a read
+shows a change up to three ``apb_pclk`` cycles late, and reads low in the
+first two ``apb_pclk`` cycles after the APB side leaves reset.
 
 Errors. ``apb_pslverr`` is raised with ``apb_pready`` for:
 
@@ -164,7 +169,9 @@ Event                                  Outcome
                                        ``clk`` edge, then requests a reload.
                                        The inputs open once the reload has
                                        arrived, at most 6 ``apb_pclk`` cycles
-                                       plus 12 ``clk`` cycles later.
+                                       plus 12 ``clk`` cycles after the core
+                                       leaves reset, or after the APB side
+                                       leaves reset where that is later.
 ``apb_presetn`` falls                  APB logic and ``apb_pready`` close at
                                        the second ``apb_pclk`` edge after it.
 ``apb_presetn`` rises                  APB logic leaves reset at the second

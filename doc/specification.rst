@@ -117,19 +117,23 @@ finished, filled and triangulated before band ``k + 1`` starts.
 =================================  ====================================================
 Path                               Budget at 1024 wide
 =================================  ====================================================
-Dense matcher                      ``ceil(11 / DENSE_LANES)`` = 2 cycles per pixel,
-                                   10,240 cycles per band
+Dense matcher                      ``ceil(11 / DENSE_LANES)`` = 2 cycles a pixel where
+                                   the prior window moves little from pixel to pixel
+                                   (10,240 cycles a band), up to about 3 in steep
+                                   cells. A pixel that misses its four window pairs
+                                   and four corner pairs takes 4 cycles on the two
+                                   ring banks, more where they fall unevenly
 Support row                        about 103 steps of 75 cycles, a row-end flush of
                                    about 400, gap fill about 400 and triangulation
                                    about 400, so about 9,300 cycles; at most about
                                    12,500 with every check bunched
-Band                               ``max(10,240, 2,048 + support row)``, about 11,300
-                                   cycles nominal (481 Mpixel/s), 14,600 at most
-                                   (374 Mpixel/s)
+Band                               ``max(dense matcher, 2,048 + support row)``, about
+                                   11,300 cycles nominal (481 Mpixel/s), 20,480 where
+                                   every pixel takes 4 cycles (266 Mpixel/s)
 Descriptor pipes                   one column per cycle each, below 60% busy
 Line buffer SRAM                   below 45% of cycles per SRAM
-Required                           283.2 Mpixel/s is 3.75 cycles per pixel, so 19,200
-                                   cycles per band
+Required                           283.2 Mpixel/s is 3.75 cycles a pixel, so 19,200
+                                   cycles a band, which the fetch's worst case exceeds
 =================================  ====================================================
 
 Support matcher. The rings hold 128 columns and one read returns two
