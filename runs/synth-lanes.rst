@@ -22,5 +22,6 @@ and strips, and the dense pipeline) and about 13,000 single inverters. The
 mapped flip-flop (``DFFHQNx1``) has only an inverted output.
 
 ``DENSE_LANES`` is set to 6, the value nearest the planned size. Six lanes
-keep two passes per pixel (``ceil(11 / 6)`` = 2), so throughput does not
-change. No function was cut and nothing was added to reach a size.
+keep two passes per pixel (``ceil(11 / 6)`` = 2), as ten would, so the lane
+count does not change throughput. One disparity every two cycles holds on
+smooth planes only (specification, Schedule and throughput). No function was cut and nothing was added to reach a size.
