@@ -122,6 +122,6 @@ APB and configuration
 handshake and the synchronizers for ``commit_ack``, ``reload_req`` and
 ``core_loaded``. ``sde_config_rx`` holds the core half: it synchronizes
 ``commit_req``, copies ``commit_data`` into ``staged_config`` on its rising
-edge, answers with ``commit_ack``, raises ``reload_req`` from reset until
-the first copy, and drives ``loaded``. ``commit_data`` is stable while
-``commit_req`` is high.
+edge, answers with ``commit_ack``, raises ``reload_req`` from the first cycle
+out of reset until the first copy, and drives ``loaded``. ``commit_data`` is
+stable while ``commit_req`` is high.

@@ -8,6 +8,7 @@ module pumori_sde_tb;
   localparam real PCLK_PERIOD_NS  = 10.0;
   localparam int  CORE_IDLE_LIMIT = 60000;
   localparam int  APB_WAIT_LIMIT  = 400;
+  localparam int  PROMPT_LIMIT    = 10;
   localparam real RUN_LIMIT_NS    = 8.0e5;
 
   // Lead from a 32x16 frame's first beats to the core reset, and the number of one-cycle steps.
@@ -20,6 +21,11 @@ module pumori_sde_tb;
   // then falls at the stop at column 95. Leads from 500 to 900 keep it between the stops at
   // columns 65 and 125, while the checks of the first columns wait.
   localparam int  SUPPORT_ROW_LEAD = 700;
+
+  // Core resets that leave the APB side idle, in APB cycles
+  localparam int  BOOT_ACCESS_CYCLES = 10;
+  localparam int  IDLE_RESET_CYCLES  = 300;
+  localparam int  IDLE_READ_CYCLES   = 20;
 
   // Run options
   string       test_name = "workload";
@@ -371,6 +377,25 @@ module pumori_sde_tb;
       wait_not_busy();
     endtask
 
+    // Write to a register that must answer within one wait state. The watch fails a hung write
+    // long before the APB wait limit would, and names the situation.
+    task automatic prompt_write(logic [11:0] address, logic [31:0] data, string situation);
+      bit answered = 1'b0;
+
+      fork
+        begin
+          apb_write(address, data);
+          answered = 1'b1;
+        end
+        begin
+          for (int n = 0; n < PROMPT_LIMIT && !answered; n++) @(apb_edge);
+          if (!answered) fail($sformatf("%s still waits after %0d cycles", situation, PROMPT_LIMIT));
+        end
+      join
+      $display("%s  %s: %0d wait states", stamp(), situation, last_waits);
+      if (last_waits > 1) fail($sformatf("%s took %0d wait states", situation, last_waits));
+    endtask
+
     // Resets
     task automatic core_reset(int hold_cycles, bit restart_left, bit restart_right);
       @(negedge clk);
@@ -527,16 +552,71 @@ module pumori_sde_tb;
       sde_config_t low_limit = sized_config(32, 16);
       sde_config_t sweep[2];
       logic [31:0] status;
+      int          idle_hold;
 
       second.penalty = '{0, 20, 40, 60, 80, 100, 120, 140};
       second.cost_limit = 1200;
       pending.ratio = 10;
       low_limit.cost_limit = 40;
 
+      // Put the write on the bus 10 APB cycles after the APB release, with the core in reset from power-up.
+      // The access drives its pins half a cycle after the edge that follows the loop. The loop counts rising
+      // edges, since an access that follows a wait on a falling edge loses its setup phase.
+      $display("%s  register access while the core stays in reset from power-up", stamp());
+      while ($realtime < history.apb_release + (BOOT_ACCESS_CYCLES - 2) * PCLK_PERIOD_NS) @(apb_edge);
+      prompt_write(ADDR_FRAME, frame_word(first), "FRAME write with the core in reset from power-up");
+      apb_read(ADDR_STATUS, status);
+      if (status != 32'h0) begin
+        fail($sformatf("STATUS reads 0x%08h with the core in reset from power-up, expected 0x00000000", status));
+      end
+
+      // Commit before the core leaves reset
+      write_config(first);
+      commit();
+      apb_read(ADDR_STATUS, status);
+      if (status != 32'h1) begin
+        fail($sformatf("STATUS reads 0x%08h with a commit waiting for the core, expected 0x00000001", status));
+      end
+      repeat (20) @(apb_edge);
+
+      // Release the core and run a frame on the committed set
+      @(negedge clk);
+      rst_n = 1'b1;
+      history.core_reset_released();
+      $display("%s  core reset released with the commit waiting", stamp());
+      wait_loaded();
+      wait_not_busy();
+      queue_more(1, 48, 16, seed);
+      wait_drained();
+
+      // Read and write during a long core reset with no transfer owed
+      $display("%s  core reset alone for %0d APB cycles with nothing pending", stamp(), IDLE_RESET_CYCLES);
+      idle_hold = $rtoi(IDLE_RESET_CYCLES * PCLK_PERIOD_NS / period_ns);
+      fork
+        core_reset(idle_hold, 1'b0, 1'b0);
+        begin
+          repeat (IDLE_READ_CYCLES) @(apb_edge);
+          apb_read(ADDR_STATUS, status);
+          $display("%s  STATUS reads 0x%08h during the core reset", stamp(), status);
+          if (status != 32'h0) begin
+            fail($sformatf("STATUS reads 0x%08h %0d APB cycles into a core reset, expected 0x00000000", status,
+                           IDLE_READ_CYCLES));
+          end
+          prompt_write(ADDR_DENSE, dense_word(low_limit), "DENSE write during a core reset");
+        end
+      join
+
+      // Check the reload, then a frame on the committed set rather than the new DENSE
+      wait_loaded();
+      wait_not_busy();
+      apb_read(ADDR_STATUS, status);
+      if (status != 32'h2) fail($sformatf("STATUS reads 0x%08h after the reload, expected 0x00000002", status));
+      queue_more(1, 48, 16, seed);
+      wait_drained();
+
       $display("%s  core reset after an odd number of commits", stamp());
-      apply_config(first);
       keep_queued(3, 48, 16, seed);
-      wait_mid_output(1);
+      wait_mid_output(scoreboard.frames_checked + 1);
       queue_more(2, 48, 16, seed);
       fork
         core_reset(300, 1'b1, 1'b1);
@@ -1074,9 +1154,13 @@ module pumori_sde_tb;
     repeat (5) @(negedge apb_pclk);
     apb_presetn = 1'b1;
     history.apb_release = $realtime;
-    repeat (8) @(negedge clk);
-    rst_n = 1'b1;
-    history.core_reset_released();
+
+    // Leave the core in reset for the core_reset test, which starts on the bus before releasing it
+    if (test_name != "core_reset") begin
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
+      history.core_reset_released();
+    end
     repeat (3) @(negedge apb_pclk);
 
     case (test_name)
