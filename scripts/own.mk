@@ -12,7 +12,7 @@ OWN_THREADS ?= 4
 OWN_TIMEOUT ?= 1800
 OWN_PYTHON ?= python3
 
-own_checks = own-scan own-xcheck own-fanout own-stage-slack own-vt own-physical
+own_checks = own-scan own-chains own-xcheck own-fanout own-stage-slack own-vt own-physical
 own_bad = $(OWN_DIR)/bad
 own_make = $(MAKE) --no-print-directory -f scripts/own.mk
 
@@ -41,6 +41,9 @@ endef
 own-scan:
 	timeout $(OWN_TIMEOUT) env FLOW_HOME=$(FLOW_HOME) $(OWN_PYTHON) -B scripts/scan_shift.py --db $(DB) --work $(OWN_DIR)/scan
 
+own-chains:
+	$(call own_openroad,check_chains)
+
 own-xcheck:
 	timeout $(OWN_TIMEOUT) env FLOW_HOME=$(FLOW_HOME) $(OWN_PYTHON) -B scripts/xcheck.py --db $(DB) --work $(OWN_DIR)/xcheck
 
@@ -60,8 +63,12 @@ own-physical:
 own-scan-fails:
 	$(call own_bad_db,scan_cut_chain,scan_cut.odb)
 	$(call own_expect_failure,own-scan,DB=$(own_bad)/scan_cut.odb OWN_DIR=$(own_bad),chain +5: .*BROKEN)
-	$(call own_bad_db,scan_moved_copy,scan_copy.odb)
-	$(call own_expect_failure,own-scan,DB=$(own_bad)/scan_copy.odb OWN_DIR=$(own_bad),VIOLATION .*CLONE[0-9]+_ is in no chain and copies no chained flop)
+	$(call own_bad_db,scan_loose_copy,scan_loose.odb)
+	$(call own_expect_failure,own-scan,DB=$(own_bad)/scan_loose.odb OWN_DIR=$(own_bad),VIOLATION .*CLONE[0-9]+_ is in no chain)
+
+own-chains-fails:
+	$(call own_bad_db,scan_loose_copy,scan_loose.odb)
+	$(call own_expect_failure,own-chains,DB=$(own_bad)/scan_loose.odb,VIOLATION 1 of [0-9]+ scan flops are in no chain)
 
 own-xcheck-fails:
 	$(call own_bad_db,xcheck_float_output,float_output.odb)

@@ -87,72 +87,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $table
 
-# Check that every scan flop sits in one chain or copies a chained flop
-# Register copies from the back end take the data input and clock of their original,
-# and their scan input from their own output, so they stay out of the chains.
-# Repair buffers, register copies and clock gate copies may sit between, so each
-# input is named by what drives it: a port, a logic cell, or a register or clock
-# gate named in turn by its own inputs, down to a few register levels.
-proc source_signature {net depth} {
-  set inverted 0
-  while 1 {
-    if {$net eq "NULL"} {
-      return "open"
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return "$inverted:port:[$bterm getName]"
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return "$inverted:undriven:[$net getName]"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master -> kind]} {
-      if {$kind eq "INV"} {
-        set inverted [expr {!$inverted}]
-      }
-      set net [[$inst findITerm A] getNet]
-      continue
-    }
-    if {$depth > 0 && [string match ICG* $master]} {
-      set enable [source_signature [[$inst findITerm ENA] getNet] [expr {$depth - 1}]]
-      set clock [source_signature [[$inst findITerm CLK] getNet] $depth]
-      return "$inverted:gate($enable,$clock)"
-    }
-    if {$depth > 0 && [string match SDF* $master]} {
-      return "$inverted:[register_signature $inst [expr {$depth - 1}]]"
-    }
-    return "$inverted:cell:[string map {\\ {}} [$inst getName]]"
-  }
-}
-
-proc register_signature {inst depth} {
-  set data [source_signature [[$inst findITerm D] getNet] $depth]
-  set clock [source_signature [[$inst findITerm CLK] getNet] 2]
-  return "register($data,$clock)"
-}
-
-set originals {}
-set loose {}
+# Count the scan flops outside every chain
+set loose 0
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[dict exists $owner [string map {\\ {}} [$inst getName]]]} {
-    dict set originals [register_signature $inst 2] 1
-  } else {
-    lappend loose $inst
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $owner $name]} {
+    if {[incr loose] <= 10} {
+      puts "scan_chains: VIOLATION $name is in no chain"
+    }
   }
 }
-set copies 0
-foreach inst $loose {
-  if {[dict exists $originals [register_signature $inst 2]]} {
-    incr copies
-  } elseif {[incr faults] <= 10} {
-    puts "scan_chains: VIOLATION [string map {\\ {}} [$inst getName]] is in no chain and copies no chained flop"
-  }
-}
-puts "scan_chains: [dict size $owner] scan flops chained, $copies copies beside them, $faults violations"
+incr faults $loose
+puts "scan_chains: [dict size $owner] scan flops chained, $loose outside every chain, $faults violations"

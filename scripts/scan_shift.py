@@ -82,7 +82,7 @@ netlist = check.netlist(arguments.db)
 table = check.work / "chains.txt"
 trace = check.openroad("scan_chains.tcl", check.work / "scan_chains.log", DB=arguments.db, CHAINS=str(table))
 print(trace, end="")
-summary = re.search(r"^scan_chains: \d+ scan flops chained, \d+ copies beside them, (\d+) violations$",
+summary = re.search(r"^scan_chains: \d+ scan flops chained, (\d+) outside every chain, (\d+) violations$",
                     trace, re.MULTILINE)
 if not summary:
     check.fail("the chain trace gave no summary")
@@ -129,6 +129,6 @@ for chain, (length, polarity, status) in enumerate(chains):
               f"{compared} bits compared, {errors} wrong, trace {status}: {verdict}")
 if broken:
     check.fail(f"{broken} of {len(chains)} chains do not shift")
-if int(summary.group(1)):
-    check.fail(f"the chain trace found {summary.group(1)} violations")
+if int(summary.group(2)):
+    check.fail(f"the chain trace found {summary.group(2)} violations, {summary.group(1)} scan flops outside every chain")
 check.say("PASS every chain shifts its pattern to scan_out after its length")
