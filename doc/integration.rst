@@ -16,8 +16,12 @@ LEF                  Abstract with pins on M4 to M7 and power pins on M9
 Liberty (SS, FF)     Timing views, one written per corner in its own session
 Netlist              Verilog of the final layout, with scan flip-flops
 SPEF                 Extracted parasitics of the final layout
-SDC                  ``func`` and ``shift`` constraints, as signed off
-Pin order            South and west edge order, see below
+SDC                  ``func`` and ``shift`` constraints, as signed off, with every
+                     budget written out as a number
+Pin order            Each edge's pins in order, with offset and layer, from the
+                     final layout
+Scan chains          Each chain's flip-flops in shift order with their polarity,
+                     register copies included
 ===================  ============================================================
 
 ``make views`` builds all of them from a clean checkout. Until the block is
@@ -79,4 +83,6 @@ clock gate, and shift with ``scan_en`` high at 200 MHz on both clocks. Chain
 0 is the ``apb_pclk`` chain and chains 1 to 15 the ``clk`` chains. Data
 inverts at every stage of a chain, because the kit's scan flip-flop has only
 an inverted output, so your pattern tool needs the chain description that the
-flow writes. The SRAMs are not scanned.
+flow writes (``pumori_sde_chains.txt``). Its polarity column is 1 for a
+flip-flop that holds the inverse of the bit shifted in at ``scan_in``. The
+SRAMs are not scanned.

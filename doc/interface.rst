@@ -221,8 +221,9 @@ Test ports
 In ``test_mode`` both reset synchronizers release their outputs, and every
 clock gate is open. With ``scan_en`` high the sixteen chains shift from
 ``scan_in[n]`` to ``scan_out[n]``. Chain 0 holds the ``apb_pclk`` flip-flops
-and chains 1 to 15 the ``clk`` flip-flops. The RTL ties ``scan_out`` low, and
-the flow stitches the chains after placement. While ``scan_en`` is low the
+and chains 1 to 15 the ``clk`` flip-flops, register copies made by the flow
+included. The RTL ties ``scan_out`` low, and the flow stitches the chains
+after placement. While ``scan_en`` is low the
 value of ``scan_out`` is not specified: in the stitched netlist each bit shows
 its chain's last flip-flop.
 

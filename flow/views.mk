@@ -60,12 +60,35 @@ endef
 $(eval $(call view_corner,ss))
 $(eval $(call view_corner,ff))
 
+# Shift constraints on the built tree
+$(FLOW_DIR)/stamps/6_shift_sdc.sha: $(FLOW_DIR)/6_final.odb flow/shift_constraints.tcl constraints/pumori_sde_shift.sdc $(stage_common) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_final_shift.sdc: $(FLOW_DIR)/stamps/6_shift_sdc.sha
+	$(call run_stage,flow/shift_constraints.tcl,6_shift_sdc)
+
+# Pin order and scan chains
+$(FLOW_DIR)/stamps/6_handoff.sha: $(FLOW_DIR)/6_final.odb flow/handoff.tcl $(stage_common) FORCE
+	$(content_stamp)
+
+$(views_dir)/pumori_sde_pins.txt $(views_dir)/pumori_sde_chains.txt &: $(FLOW_DIR)/stamps/6_handoff.sha
+	$(call run_stage,flow/handoff.tcl,6_handoff)
+
 # Netlist, constraints and GDS as built
 $(views_dir)/pumori_sde.%: $(FLOW_DIR)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-views_files = $(addprefix $(views_dir)/pumori_sde,.lef _ss.lib _ff.lib _ss.spef _ff.spef .v .sdc .gds)
+$(views_dir)/pumori_sde_func.sdc: $(FLOW_DIR)/6_final.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(views_dir)/pumori_sde_shift.sdc: $(FLOW_DIR)/6_final_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views_files = $(addprefix $(views_dir)/pumori_sde,.lef _ss.lib _ff.lib _ss.spef _ff.spef .v _func.sdc _shift.sdc .gds \
+	_pins.txt _chains.txt)
 
 .PHONY: flow-final flow-gds flow-image views
 flow-final: $(final_outputs)
