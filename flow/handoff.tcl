@@ -90,9 +90,10 @@ foreach inst [$block getInsts] {
 set stream [open $views_dir/pumori_sde_chains.txt w]
 puts $stream "# Pumori-SDE scan chains"
 puts $stream "# Written by flow/handoff.tcl from the final layout. Each chain lists its flops in"
-puts $stream "# shift order from scan_in. Polarity 1 means that the flop holds, and scan_out"
-puts $stream "# shows, the inverse of the bit shifted in at scan_in. Shift with scan_en and"
-puts $stream "# test_mode high. Chain $apb_chain is clocked by apb_pclk, the others by clk."
+puts $stream "# shift order from scan_in, by their instance names in the netlist. Polarity 1"
+puts $stream "# means that the flop holds, and scan_out shows, the inverse of the bit shifted"
+puts $stream "# in at scan_in. Shift with scan_en and test_mode high. Chain $apb_chain is clocked"
+puts $stream "# by apb_pclk, the others by clk."
 set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -113,7 +114,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[llength $flops] >= $scan_flops} {
       stage_fail "chain $chain loops"
     }
-    lappend flops [list [$item getName] $polarity]
+    lappend flops [list [string map {\\ {}} [$item getName]] $polarity]
     set polarity [expr {!$polarity}]
     set net [[$item findITerm QN] getNet]
   }
