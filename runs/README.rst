@@ -378,3 +378,23 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - ci-12
+     - 6799313
+     - ``.ci/run`` on a fresh clone with an empty HOME, 34 minutes, beside run backend-16's placement; bench 14 of 14 items with the new core-reset steps, lines 99.6%, branches 99.4%, mutants 29 of 30 and 20 of 20, workload 445.0 Mpixel/s; every step passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - chains-1
+     - 6180044 flow, e9b387a checks
+     - the flow of the layout of record from an empty folder through cloning at 4 threads; chain trace and chain check on its database: 1,337 register copies outside every chain, both fail
+     - -90.8 (cloning)
+     - -0.69
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -8,20 +8,27 @@ leave on one 64-bit AXI4-Stream output, and an APB3 port holds the frame size,
 thresholds and penalty table. The block is a flat ASAP7 macro with its core
 clock at 1.0625 GHz (941 ps) and ten SRAMs.
 
-**Run `backend-15` gave SIGNOFF PASS.** The RTL is frozen at commit
-`0287413`, with one later fix (below). The figures below come from run
-`backend-15` (commit `1cad3c8`, with `bd6372d` pulled in before its sign-off,
-`runs/backend-15.rst`): `make signoff` resumed on the build folder of run
-`backend-14`, which had built every stage from an empty folder through
-global routing on this build machine. The detailed route, the timing ECO,
-fill, GDS, views, `signoff run --record` and the own checks ran in this
-invocation. Every group that applies passes, slack included (setup +0.9 ps
-at SS, hold +1.1 ps at FF), after the ECO's clock rounds swapped one clock
-buffer for each of run `backend-13`'s last two misses. The items still open
-are the cell count (2.2 times the plan) and the bench's listed weaknesses,
-all in `signoff/pending`. No single invocation of `make signoff` from an
-empty folder has reached the end on this machine, which needs about eight
-hours for it.
+**The block is not signed off.** Run `backend-15` (commit `1cad3c8`, with
+`bd6372d` pulled in before its sign-off, `runs/backend-15.rst`) gave SIGNOFF
+PASS, and the figures below come from it unless a row names another run. Its
+layout is no longer the design, for three reasons:
+
+- it is built from the RTL before the reload-request fix (commit `09c925e`,
+  below), under which a core reset held every register write on the bus;
+- its flow leaves 1,337 register copies outside every scan chain, which the
+  chain trace and the chain check count as violations (run `chains-1`, on
+  that flow's cloning-stage database), so it is not full scan;
+- its views lack the pin order, the `shift` constraints and the scan chain
+  description.
+
+The flow now stitches every register copy into chains 1 to 15, and `make
+views` writes the three missing views. Run `backend-16`, a `make signoff`
+from an empty build folder at commit `408f7d3`, lays out the fixed RTL with
+the copies in the chains, and had reached the clock tree when this version
+landed. Its sign-off is the next work. The open items are in
+`signoff/pending` and under What is open below. No single invocation of
+`make signoff` from an empty folder has reached the end on this build
+machine, which needs about eight hours for it.
 
 ![Routed layout, run backend-13](runs/img/routed.png)
 
@@ -49,17 +56,18 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Commit | RTL change after the freeze | Reason |
 | --- | --- | --- |
 | `e9866a8` | The support point index is stored without its bit 0, which is always 0, and the search index appends the slot number as bit 0 | The rtl check of run `backend-7` found random-run differences: synthesis tied the bit to 0, while an odd start value of the RTL reached the check queue |
+| `09c925e` | The core's reload request is low in reset and rises in the first cycle out of reset until the first copy | Held high through a core reset, it started a transfer that the core could not acknowledge, so `BUSY` stayed high and every register write waited on the bus for the whole reset; `test=core_reset` fails on it (commit `2a36919`) |
 
 ## Targets and results
 
 | Target | Goal | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Bench runs on the RTL | every run passes | 10 of 10 pass | `rtl-5` | `edb6e46` |
-| Sustained throughput | >= 283.2 Mpixel/s | 445.0 Mpixel/s (234,754 cycles, two 1024 x 48 frames) | `rtl-5` | `edb6e46` |
+| Bench runs on the RTL | every run passes | 10 of 10 pass | `ci-12` | `6799313` |
+| Sustained throughput | >= 283.2 Mpixel/s | 445.0 Mpixel/s (235,369 cycles, two 1024 x 48 frames) | `ci-12` | `6799313` |
 | Plane read to output beat | <= 18 cycles | 10 cycles, asserted in every run | `rtl-5` | `edb6e46` |
 | Extra-stage fault caught | the bench fails | caught by the latency assertion | `rtl-5` | `edb6e46` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `rtl-5` | `edb6e46` |
-| Mutants | 85% over all, 70% in control logic | 29 of 30, 20 of 20 | `ci-6` | `e6fe6f5` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `ci-12` | `6799313` |
+| Mutants | 85% over all, 70% in control logic | 29 of 30, 20 of 20 | `ci-12` | `6799313` |
 | Placed cells | about 50,000 | 109,317 at `DENSE_LANES` = 6 (open) | `place-4` | `0287413` |
 | `DENSE_LANES` | 6 to 10 | 6 | `stage-slack-lanes` | `4e6a25c` |
 | Early sign-off (constraints, taps) | pass | PASS on the stitched database | `place-4` | `0287413` |
@@ -83,11 +91,14 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Utilization of the final database | recorded | 60.7% of the core, cells and macros, fill left out | `backend-15` | `1cad3c8` |
 | Final netlist against the synthesized one | proved equal | PASS | `backend-15` | `1cad3c8` |
 | Final netlist against the RTL | proved equal | PASS, the rtl group; 1 of 71,289 compare points rests on 20,000 random cycles | `backend-15` | `1cad3c8` |
-| Scan shift, all 16 chains, and four-state reset check | pass | PASS on the final database | `backend-15` | `1cad3c8` |
+| Scan chains hold every scan flop | pass on the final database | FAIL for the flow of the layout of record: 1,337 register copies outside every chain, in the chain trace and the chain check on its cloning-stage database (open) | `chains-1` | `6180044` |
+| Scan chains hold every scan flop, restitched flow | pass on the final database | PASS on the cloning-stage database only: 23,245 scan flops, 1,351 copies among them, in chains of 250 and 15 x 1,533 flops, and every chain shifts; the final database is not built yet (open) | `backend-16` | `408f7d3` |
+| Four-state reset check | pass | PASS on the final database | `backend-15` | `1cad3c8` |
 | Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-15` | `1cad3c8` |
 | Power and IR drop at SS | recorded, drop <= 3% | 88.14 mW; ir PASS | `backend-15` | `1cad3c8` |
 | DRC, LVS, electrical, clocks | sign-off | PASS, every item | `backend-15` | `1cad3c8` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass; frozen, antenna, rebuilt, levels and record not applicable | `backend-15` | `bd6372d` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, `func` and `shift` SDC, pin order, chain description | `make views` writes all of them; the pin order, chain description and `shift` SDC scripts ran on run `backend-16`'s cloning-stage database, where the chain description agrees with the chain trace in every chain's length and polarity; no final database yet (open) | `backend-16` | `da35919` |
 | `make signoff` from an empty build folder | every stage rebuilt, sign-off and own checks run | two invocations on one build folder: run `backend-14` from an empty folder through global routing, run `backend-15` from the detailed route to the end (see the records) | `backend-15` | `1cad3c8` |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
@@ -106,6 +117,20 @@ Closed in this version:
 - Coverage and mutants run in CI and pass.
 - The three cases of the second plan review are built in and covered by
   `test=core_reset`.
+- Register access while the core is in reset (commit `09c925e`): the core
+  raises its reload request only once out of reset, so a write answers
+  within one wait state and `STATUS` reads 0x0 while the core is held in
+  reset. `test=core_reset` starts with the APB side released and the core
+  still in reset, and later holds a core reset alone for 300 APB cycles;
+  it fails on the request held through reset (commit `2a36919`).
+- Scan chains after cloning (commit `408f7d3`): the cloning stage orders
+  the chains anew over every scan flop, register copies included, in equal
+  bands by height. The chain trace counts every scan flop outside the
+  chains as a violation, and the chain check runs on the final database
+  among the own checks; both fail on a register copy taken out of its
+  chain, and on the flow of the layout of record (run `chains-1`).
+- Hand-off views (commit `6799313`): `make views` also writes the pin
+  order, the `shift` constraints and the chain description.
 - Constraints for `func` and `shift`, and a flow through global placement
   and scan stitching whose database passes the early sign-off check and the
   floorplan and scan check.
@@ -166,8 +191,9 @@ Closed in this version:
   to the end.
 - Electrical: every slew, capacitance and fanout item passes on the layout
   of run `backend-13`.
-- Sign-off (run `backend-15`): SIGNOFF PASS, every group that applies,
-  slack and the per-stage table included.
+- Sign-off of the layout of record (run `backend-15`): SIGNOFF PASS, every
+  group that applies, slack and the per-stage table included. The items
+  under Open below leave the block not signed off.
 - The open items of the bench stand in `signoff/pending` beside those of
   the layout, as project rows (`own_*`): sign-off keeps one list of open
   items and stops with an error when a `tb/pending` stands beside
@@ -175,6 +201,15 @@ Closed in this version:
 
 Open:
 
+- The layout of record (run `backend-15`) is built from the RTL before the
+  reload-request fix, holds 1,337 register copies outside every scan chain
+  and has no pin order, `shift` SDC or chain description. Run `backend-16`
+  lays out the current design and has not reached its sign-off.
+- The dense matcher's worst case, a pixel that misses its four window pairs
+  and four corner pairs, takes 4 cycles, so a band of such pixels takes
+  20,480 cycles against the 19,200 that 283.2 Mpixel/s allows
+  (specification, Schedule and throughput). The bench measures 445.0
+  Mpixel/s on its mixed workload and has no such content.
 - Timing margins are thin (run `backend-15`): setup +0.9 ps at SS and hold
   +1.1 ps at FF after the ECO. A top that times the block flat can read its
   inner hold a few ps worse than this, and the integration notes give no
@@ -237,6 +272,18 @@ Open:
 - The 18-cycle bound is checked by the dense matcher's assertion in every
   bench run, and the extra-stage fault shows it failing. The bench cannot
   print the figure, since it may not look inside the design.
+- The bench's first APB access of a run can lose its setup phase: under
+  Verilator an access that follows a wait on a falling `apb_pclk` edge
+  raises `psel` and `penable` together, which the one-wait-state allowance
+  hides. The new steps of `test=core_reset` count rising edges and are not
+  affected.
+- When a commit waits as the core leaves reset, the reload request is high
+  for one or two `clk` cycles only, since the commit's copy clears it. The
+  APB side may miss such a pulse, which is harmless because `BUSY` is
+  already high and the commit serves as the reload, but the crossing then
+  carries a pulse narrower than an `apb_pclk` cycle.
+- Two steps of `test=core_reset` are named after an odd and an even number
+  of commits, which the RTL does not distinguish.
 
 ## Using the repository
 
@@ -245,11 +292,11 @@ Open:
 | `make ci` | The test command: lock, design, bench, coverage, faults and mutants; the flow through global placement and scan stitching; the early sign-off check and the floorplan check on that database, and the check's failing input |
 | `make bench` | Lock, design and bench checks on the RTL |
 | `make place` | Synthesis and the Tcl stages through detailed placement, with a report and a picture |
-| `make views` | Every stage to the routed, filled layout, its GDS and the hand-off views in `build/flow/views` |
+| `make views` | Every stage to the routed, filled layout, its GDS and the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF at SS and FF, netlist, `func` and `shift` SDC, pin order and chain description |
 | `make signoff` | `make views`, then `signoff run signoff/pumori_sde.toml` and the own checks |
 | `make flow-image` | A picture of the routed layout from the final GDS, in `build/flow/6_final.png` |
 | `make views FILL_SOURCE=5_2_route` | `make views` with fill taken from the detailed route, leaving the timing ECO out |
-| `make own DB=...` | The own checks on a database: scan shift, four-state simulation, matcher fanout, per-stage slack, SLVT share, physical figures, and each check's failing input |
+| `make own DB=...` | The own checks on a database: scan shift, scan chains, four-state simulation, matcher fanout, per-stage slack, SLVT share, physical figures, and each check's failing input |
 
 `build/` holds every built file and is never committed. Each flow stage
 saves its database and reruns only when the content of its inputs changes.
