@@ -268,9 +268,10 @@ budgets count from that mean. Before that, the clock tree stage moves a
 register whose clock leaf stands more than 25 um away to a nearer leaf of the
 same branch. The timing ECO on the routed database only swaps cells to their
 twins of another threshold voltage, which keep every wire. Matcher registers
-with more than
-24 loads are cloned next to their loads ahead of placement repair, and again by
-a scripted back-end stage once the clock gates are split. The netlist keeps
-register names so that equivalence covers the copies. SLVT is
+with more than 24 loads are cloned next to their loads ahead of placement
+repair, and again by a scripted back-end stage once the clock gates are
+split. That stage then stitches the scan chains again over every scan flop,
+copies included, so that each copy is in one of chains 1 to 15. The netlist
+keeps register names so that equivalence covers the copies. SLVT is
 held under 28% of cells by the flow's Vt order and checked by a project
 script.
