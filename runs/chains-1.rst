@@ -40,9 +40,10 @@ every scan flop, pass::
     check_chains: PASS
 
 On that database the failing input, one register copy taken out of its
-chain with its scan input on its own output, fails the chain check::
+chain with its scan input on its own output, fails both checks::
 
     scan_loose_copy: u_dense.dm_s7_valid$_SDFF_PP0_CLONE1_ taken out of its chain
     check_chains: VIOLATION 1 of 23245 scan flops are in no chain
+    scan_chains: VIOLATION u_dense.dm_s7_valid$_SDFF_PP0_CLONE1_ is in no chain
 
 No final database of either flow was checked in this run.
