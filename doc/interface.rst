@@ -212,7 +212,8 @@ inside a frame                                     on the waiting input are drop
 Backpressure during a band change                  The dense matcher stops taking pixels. No output
                                                    beat is lost or repeated.
 Third frame's first beat                           Waits until the first frame's last output beat
-                                                   is accepted.
+                                                   is accepted, and is accepted no earlier than the
+                                                   ``clk`` edge after the one that accepts that beat.
 =================================================  ==================================================
 
 Test ports
