@@ -19,8 +19,9 @@ report_worst_slack -min -digits 1
 # Run backend-8 ended with 195 pins over the slew limit and one over the
 # capacitance limit at SS after detailed routing, most of them clock-gate
 # test enables that passed at global routing.
-# The incremental route runs no extra iterations against overflow, so it may
-# leave a few gcells over capacity, which the full route at the end removes.
+# The incremental route runs no extra iterations against overflow. In run
+# backend-16 it left one M4 gcell one track over after this repair, which the
+# later incremental passes route again.
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -46,11 +47,13 @@ repair_timing -hold -hold_margin $hold_margin
 # routing, up to 389 ps against the 256 ps that the margin above aims at.
 repair_design -slew_margin 20 -cap_margin 10
 
-# Legalize and route every net again with extra iterations against overflow.
-# The detailed route starts only from a global route without overflow, so the
-# stage stops here if overflow remains.
+# Let the last pass end with overflow, which the congestion report then locates.
+# Hold buffers added at global routing overflowed it in the first back-end pass.
+# A full route here instead, with extra iterations against overflow, ended run
+# backend-16's stage at -127.2 ps, on SRAM read nets with up to 290 ps of wire.
+global_route -start_incremental
 detailed_placement
-global_route -congestion_report_file $::flow_dir/5_1_congestion_final.rpt -congestion_iterations 100
+global_route -end_incremental -allow_congestion -congestion_report_file $::flow_dir/5_1_congestion_timing.rpt
 
 # Check antennas
 # The kit's LEFs carry no antenna rules and it has no diode cell, so this finds
