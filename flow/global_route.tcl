@@ -49,11 +49,20 @@ repair_design -slew_margin 20 -cap_margin 10
 
 # Let the last pass end with overflow, which the congestion report then locates.
 # Hold buffers added at global routing overflowed it in the first back-end pass.
-# A full route here instead, with extra iterations against overflow, ended run
-# backend-16's stage at -127.2 ps, on SRAM read nets with up to 290 ps of wire.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::flow_dir/5_1_congestion_timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+
+# Repair setup once more on the nets that the last pass routed again.
+# In run backend-16 the setup repair above left -33.0 ps, and this pass, after
+# the hold buffers, -152.9 ps on the dense ring SRAMs' read nets, which run
+# about 180 um west to the window slots with some 300 ps of wire.
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::flow_dir/5_1_congestion_final.rpt
 
 # Check antennas
 # The kit's LEFs carry no antenna rules and it has no diode cell, so this finds
