@@ -398,3 +398,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - backend-16
+     - 408f7d3 from an empty folder, global routing at 34ad351, a81ae9f and a0c65fe
+     - synthesis to global routing with the fixed RTL and every register copy in the scan chains; detailed route not started
+     - -11.6 at global routing
+     - -0.03
+     - -12.0
+     - reported by the last incremental route, not counted
+     - \-
+     - 109,272 at synthesis
+     - \-

@@ -24,10 +24,12 @@ layout is no longer the design, for three reasons:
 The flow now stitches every register copy into chains 1 to 15, and `make
 views` writes the three missing views. Run `backend-16`, a `make signoff`
 from an empty build folder at commit `408f7d3`, lays out the fixed RTL with
-the copies in the chains, and had reached the clock tree when this version
-landed. Its sign-off is the next work. The open items are in
-`signoff/pending` and under What is open below. No single invocation of
-`make signoff` from an empty folder has reached the end on this build
+the copies in the chains. It ended its global route at -11.6 ps setup and
+-12.0 ps hold, after a second setup repair that the SRAM read nets needed,
+with overflow reported and not counted (`runs/backend-16.rst`). Its
+detailed route, timing ECO and sign-off are the next work. The open items
+are in `signoff/pending` and under What is open below. No single invocation
+of `make signoff` from an empty folder has reached the end on this build
 machine, which needs about eight hours for it.
 
 ![Routed layout, run backend-13](runs/img/routed.png)
@@ -63,7 +65,7 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Target | Goal | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
 | Bench runs on the RTL | every run passes | 10 of 10 pass | `ci-12` | `6799313` |
-| Sustained throughput | >= 283.2 Mpixel/s | 445.0 Mpixel/s (235,369 cycles, two 1024 x 48 frames) | `ci-12` | `6799313` |
+| Sustained throughput | >= 283.2 Mpixel/s | 445.0 Mpixel/s (234,754 cycles, two 1024 x 48 frames) | `ci-12` | `6799313` |
 | Plane read to output beat | <= 18 cycles | 10 cycles, asserted in every run | `rtl-5` | `edb6e46` |
 | Extra-stage fault caught | the bench fails | caught by the latency assertion | `rtl-5` | `edb6e46` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `ci-12` | `6799313` |
@@ -80,6 +82,7 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Clock insertion and skew at the registers | recorded | `clk` 416.3 to 612.3 ps over 22,991 sinks (mean 508.1 ps, skew 196.1 ps) on the extracted route; `pclk` 117.5 to 128.2 ps | `backend-15` | `1cad3c8` |
 | SLVT share | <= 28% | 11.84% of 126,133 cells; the failing input (a third of the cells SLVT) fails the check | `backend-15` | `1cad3c8` |
 | Setup at SS at global routing | no negative slack | -7.7 ps, TNS -0.01 ns, 3 endpoints, after repair of every failing endpoint (open) | `backend-13` | `8c9e589` |
+| Setup and hold at global routing, current design | no negative slack | -11.6 ps setup (TNS -0.03 ns), -12.0 ps hold (TNS -0.02 ns), overflow reported and not counted (open) | `backend-16` | `a0c65fe` |
 | Hold after repair | no negative slack | +5.0 ps at global routing, both corners, 994 hold buffers | `backend-13` | `8c9e589` |
 | Global-route overflow | none | none | `backend-13` | `8c9e589` |
 | Port registers of `clk` | within 47.05 ps of the mean at every corner | PASS, sign-off's clocks group on the routed layout | `backend-13` | `8c9e589` |
@@ -204,7 +207,13 @@ Open:
 - The layout of record (run `backend-15`) is built from the RTL before the
   reload-request fix, holds 1,337 register copies outside every scan chain
   and has no pin order, `shift` SDC or chain description. Run `backend-16`
-  lays out the current design and has not reached its sign-off.
+  lays out the current design and stopped after global routing, where
+  hold is -12.0 ps and the last incremental route reports overflow that the
+  flow does not count.
+- The dense ring SRAMs' read data runs about 180 um west to the window slot
+  registers. Those nets lost up to 150 ps when the last pass of global
+  routing routed them again after the hold buffers, and a second setup
+  repair now follows that pass (run `backend-16`).
 - The dense matcher's worst case, a pixel that misses its four window pairs
   and four corner pairs, takes 4 cycles, so a band of such pixels takes
   20,480 cycles against the 19,200 that 283.2 Mpixel/s allows
