@@ -252,7 +252,18 @@ Open:
   report and physical-figures scripts separately; and the back end reads
   its two corners through a procedure of its own beside the single-corner
   one.
-- Weaknesses of the latest flow changes: the ECO reads the extracted
+- Weaknesses of this version's flow changes, left as they are so that run
+  `backend-16`'s global route stays current by its content stamps: the
+  comment on the middle incremental route of global routing says that the
+  later passes route its overflow again, but the last pass still reports
+  overflow; the comment that lets the last pass end with overflow now sits
+  on the pass before the second setup repair; that repair follows the hold
+  repair and leaves hold at -12.0 ps, where a hold repair after it belongs;
+  the cloning stage sweeps every buffer of the design for ones left without
+  loads by the stitching, which found none; and the pin order and chain
+  description script traces the chains with a procedure of its own beside
+  the two of the own checks.
+- Weaknesses of the earlier flow changes: the ECO reads the extracted
   parasitics again after each set of rounds, because a swap leaves the
   timer's worst-slack report stale (-1,066.9 ps after one swap in a probe,
   where the path search found -61.2 ps), so it judges from a fresh path
