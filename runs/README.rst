@@ -408,3 +408,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - 109,272 at synthesis
      - \-
+   * - ci-13
+     - 67d30db
+     - ``.ci/run`` on a fresh clone with an empty HOME, 31 minutes; lock, design, bench, coverage, mutants and faults pass, the early sign-off check, the floorplan check and its failing input pass on the stitched database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
