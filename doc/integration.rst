@@ -42,7 +42,10 @@ Clocks and resets
 
 Drive ``clk`` at 941 ps and ``apb_pclk`` at 10 ns. The two clocks are
 asynchronous, and the block crosses between them only through its own
-synchronizers, so you need no relation between them. Both resets may be
+synchronizers, so you need no phase relation between them, but ``clk`` must
+run at least three times as fast as ``apb_pclk``. Slower, an APB reset during
+a configuration transfer can leave the core with the reset defaults instead
+of the old or the new set. Both resets may be
 asserted and released at any time, in either domain, together or alone. The
 interface chapter gives the cycles until each port closes and opens.
 
