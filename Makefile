@@ -7,13 +7,18 @@ SIGNOFF := signoff run $(CONFIG)
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci bench rtl-checks early early-global check-global check-global-fails signoff record clean
+.PHONY: all ci bench bench-lanes rtl-checks early early-global check-global check-global-fails signoff record clean
 
 all: views
 
 # Lock, design and bench checks on the RTL
 bench:
 	$(SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# Dense rate test on a copy of the RTL at another lane count
+BENCH_LANES ?= 10
+bench-lanes:
+	LANES=$(BENCH_LANES) scripts/bench_lanes.sh
 
 # Bench, coverage, fault and mutant checks together, as CI runs them
 rtl-checks:

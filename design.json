@@ -78,7 +78,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=dense_rate"
     ]
   },
   "spec": "doc/function.rst",

@@ -9,7 +9,7 @@ module pumori_sde_tb;
   localparam int  CORE_IDLE_LIMIT = 60000;
   localparam int  APB_WAIT_LIMIT  = 400;
   localparam int  PROMPT_LIMIT    = 10;
-  localparam real RUN_LIMIT_NS    = 8.0e5;
+  localparam real RUN_LIMIT_NS    = 1.5e6;
 
   // Lead from a 32x16 frame's first beats to the core reset, and the number of one-cycle steps.
   // The reset's first cycle then falls from four cycles before to three cycles after the cycle in
@@ -21,6 +21,15 @@ module pumori_sde_tb;
   // then falls at the stop at column 95. Leads from 500 to 900 keep it between the stops at
   // columns 65 and 125, while the checks of the first columns wait.
   localparam int  SUPPORT_ROW_LEAD = 700;
+
+  // Dense matcher rates of the specification
+  localparam real REQUIRED_MPIXELS_PER_S    = 283.2;
+  localparam real REQUIRED_CYCLES_PER_PIXEL = 3.75;
+
+  // Eight pixels a beat at ceil(11 / DENSE_LANES) = 2 cycles each, at every lane count from 6 to 10.
+  // The mean may reach 16.05 rather than 16, since a row's first beats can lose a cycle or two to the
+  // row start: a wall at disparity 5 measures 16.006, one cycle at the second beat of most rows.
+  localparam real STEADY_BEAT_LIMIT = 16.05;
 
   // Core resets that leave the APB side idle, in APB cycles
   localparam int  BOOT_ACCESS_CYCLES = 10;
@@ -497,6 +506,123 @@ module pumori_sde_tb;
                1000.0 * scoreboard.pixels_out / ((scoreboard.last_output_cycle - scoreboard.first_input_cycle + 1) * period_ns));
       $display("largest time from frame start to its first output beat: %0d cycles", scoreboard.worst_first_beat);
     endtask
+
+    // Dense matcher rate on steep cells and on walls at one disparity. Every figure is taken
+    // before a missed bound fails the run, so that one run shows them all.
+    task automatic test_dense_rate();
+      int width = 1024;
+      int height = 40;
+      int per_row = width / 8;
+      int walls [3] = '{4, 124, 5};
+      sde_config_t steep = sized_config(width, height);
+      real band_limit = REQUIRED_CYCLES_PER_PIXEL * GRID_STEP * width;
+      int slow_bands [$];
+      int slow_walls [$];
+      longint worst_band = 0;
+      real worst_beat = 0.0;
+      string misses [$];
+      string summary;
+      int first;
+      longint cycles;
+      real rate;
+
+      ready_percent = 100;
+      scoreboard.keep_timing = 1'b1;
+
+      // Steep cells, two frames back to back
+      $display("%s  dense rate: two %0dx%0d frames of steep cells", stamp(), width, height);
+      steep.ratio = 16;
+      steep.lr_tolerance = 3;
+      apply_config(steep);
+      first = scoreboard.pairs_accepted;
+      queue_scene(make_scene("steep", width, height, seed));
+      queue_scene(make_scene("steep", width, height, seed + 1));
+      wait_drained();
+      check_timed(first, 2, width * height / 8);
+
+      // Time the interior bands of the first frame
+      for (int band = 1; GRID_STEP * (band + 1) < height; band++) begin
+        cycles = scoreboard.beat_cycles[first][GRID_STEP * (band + 1) * per_row]
+               - scoreboard.beat_cycles[first][GRID_STEP * band * per_row];
+        $display("%s  band %0d: %0d cycles, limit %0.0f", stamp(), band, cycles, band_limit);
+        if (cycles > band_limit) slow_bands.push_back(band);
+        if (cycles > worst_band) worst_band = cycles;
+      end
+      if (slow_bands.size() > 0) begin
+        misses.push_back($sformatf("%s %s over %0.0f cycles, worst %0d", (slow_bands.size() == 1) ? "band" : "bands",
+                                   number_list(slow_bands), band_limit, worst_band));
+      end
+
+      // Time the frame from its first beat to the next frame's
+      cycles = scoreboard.beat_cycles[first + 1][0] - scoreboard.beat_cycles[first][0];
+      rate = 1000.0 * width * height / (cycles * period_ns);
+      $display("%s  steep frame: %0d cycles, %0.1f Mpixel/s, required %0.1f", stamp(), cycles, rate,
+               REQUIRED_MPIXELS_PER_S);
+      if (rate < REQUIRED_MPIXELS_PER_S) begin
+        misses.push_back($sformatf("steep frame at %0.1f Mpixel/s, below %0.1f", rate, REQUIRED_MPIXELS_PER_S));
+      end
+
+      // Walls, two frames each, all back to back
+      $display("%s  dense rate: two %0dx%0d frames of a wall at each of %0d disparities", stamp(), width, height,
+               $size(walls));
+      apply_config(sized_config(width, height));
+      first = scoreboard.pairs_accepted;
+      foreach (walls[n]) begin
+        queue_scene(make_wall(width, height, walls[n], seed + 10 + 2 * n));
+        queue_scene(make_wall(width, height, walls[n], seed + 11 + 2 * n));
+      end
+      wait_drained();
+      check_timed(first, 2 * $size(walls), width * height / 8);
+
+      // Average the intervals between beats of one row
+      foreach (walls[n]) begin
+        longint span;
+        longint largest;
+        int intervals;
+        real mean;
+
+        span = 0;
+        largest = 0;
+        intervals = 0;
+        for (int frame = first + 2 * n; frame < first + 2 * n + 2; frame++) begin
+          for (int beat = 0; beat < width * height / 8; beat++) begin
+            if (beat % per_row == 0) continue;
+            cycles = scoreboard.beat_cycles[frame][beat] - scoreboard.beat_cycles[frame][beat - 1];
+            span += cycles;
+            intervals++;
+            if (cycles > largest) largest = cycles;
+          end
+        end
+        mean = real'(span) / intervals;
+        $display("%s  wall at %0d: %0.3f cycles a beat, largest interval %0d, limit %0.2f", stamp(), walls[n], mean,
+                 largest, STEADY_BEAT_LIMIT);
+        if (mean > STEADY_BEAT_LIMIT) slow_walls.push_back(walls[n]);
+        if (mean > worst_beat) worst_beat = mean;
+      end
+      if (slow_walls.size() > 0) begin
+        misses.push_back($sformatf("%s at %s over %0.2f cycles a beat, worst %0.3f",
+                                   (slow_walls.size() == 1) ? "wall" : "walls", number_list(slow_walls),
+                                   STEADY_BEAT_LIMIT, worst_beat));
+      end
+
+      // Fail on every missed bound at once
+      foreach (misses[n]) summary = {summary, (n == 0) ? "" : "; ", misses[n]};
+      if (misses.size() > 0) fail($sformatf("dense rate: %s", summary));
+    endtask
+
+    function automatic string number_list(int numbers [$]);
+      string text = "";
+      foreach (numbers[n]) text = {text, (n == 0) ? "" : ", ", $sformatf("%0d", numbers[n])};
+      return text;
+    endfunction
+
+    function automatic void check_timed(int first, int count, int beats);
+      for (int frame = first; frame < first + count; frame++) begin
+        if (!scoreboard.beat_cycles.exists(frame) || scoreboard.beat_cycles[frame].size() != beats) begin
+          fail($sformatf("frame %0d has no time for each of its %0d beats", frame, beats));
+        end
+      end
+    endfunction
 
     // Output stalls, input gaps and skew between the images
     task automatic test_backpressure();
@@ -1172,6 +1298,7 @@ module pumori_sde_tb;
       "scenes":       sequences.test_scenes();
       "registers":    sequences.test_registers();
       "random":       sequences.test_random();
+      "dense_rate":   sequences.test_dense_rate();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

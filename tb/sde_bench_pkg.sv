@@ -133,6 +133,9 @@ package sde_bench_pkg;
 
   localparam int SURFACES = 8;
 
+  // Disparity of a left pixel that the right camera does not see
+  localparam int UNSEEN = -1;
+
   // Stereo scene painted in left-image coordinates
   class stereo_scene;
     string name;
@@ -208,7 +211,7 @@ package sde_bench_pkg;
           int p = v * width + u;
           int x = u - disparity[p];
           left[p] = 8'(shade(surfaces[surface_of[p]], surface_of[p], u, v));
-          if (x >= 0 && disparity[p] > depth[v * width + x]) begin
+          if (disparity[p] != UNSEEN && x >= 0 && disparity[p] > depth[v * width + x]) begin
             right[v * width + x] = left[p];
             depth[v * width + x] = disparity[p];
           end
@@ -311,6 +314,23 @@ package sde_bench_pkg;
           plane(2, 100.0, 0.0, 0.0, 0, 636, 15, 644);
         end
 
+        // Only the 5 x 5 block around each grid point reaches the right image, at 2 or 122 on even
+        // grid rows and at 126 or 6 on odd ones, so that every cell's prior is steep and its four
+        // corners lie far apart
+        "steep": begin
+          set_surface(0, TEXTURE_NOISE, 127, 255, 0);
+          hole = surfaces[0];
+          foreach (disparity[p]) disparity[p] = UNSEEN;
+          for (int k = 0; GRID_STEP * k < height; k++) begin
+            for (int i = 0; GRID_STEP * i < width; i++) begin
+              int d = (k % 2 == 0) ? ((i % 2 == 0) ? 2 : 122) : ((i % 2 == 0) ? 126 : 6);
+              int u = GRID_STEP * i;
+              int v = GRID_STEP * k;
+              plane(0, d, 0.0, 0.0, clamp(u - 2, 0, width - 1), clamp(v - 2, 0, height - 1), u + 2, v + 2);
+            end
+          end
+        end
+
         // Random wall with boxes and a flat patch, one draw a statement so that every simulator agrees
         default: begin
           real slope_u = (random.range(0, 200) - 100) / 2000.0;
@@ -347,6 +367,16 @@ package sde_bench_pkg;
   function automatic stereo_scene make_scene(string kind, int width, int height, int unsigned seed);
     stereo_scene scene = new(kind, width, height, seed);
     scene.paint();
+    return scene;
+  endfunction
+
+  // Full-range texture at one disparity over the whole frame
+  function automatic stereo_scene make_wall(int width, int height, int disparity, int unsigned seed);
+    stereo_scene scene = new($sformatf("wall at %0d", disparity), width, height, seed);
+    scene.set_surface(0, TEXTURE_NOISE, 127, 255, 0);
+    scene.hole = scene.surfaces[0];
+    scene.fill(0, disparity, 0.0, 0.0);
+    scene.render();
     return scene;
   endfunction
 
@@ -767,6 +797,8 @@ package sde_bench_pkg;
     longint last_output_cycle;
     longint pixels_out;
     longint worst_first_beat;
+    bit keep_timing;
+    longint beat_cycles[int][$];
     bit reopen_armed;
     realtime reopen_time;
     realtime reopen_bound;
@@ -785,6 +817,7 @@ package sde_bench_pkg;
       last_output_cycle = -1;
       pixels_out = 0;
       worst_first_beat = 0;
+      keep_timing = 0;
       reopen_armed = 0;
       reopen_time = 0.0;
       reopen_bound = 0.0;
@@ -944,6 +977,7 @@ package sde_bench_pkg;
         if (cycle - frame.accept_cycle > worst_first_beat) worst_first_beat = cycle - frame.accept_cycle;
       end
       for (int n = 0; n < 8; n++) if (data[8 * n +: 8] == 8'd255) frame.invalid_pixels++;
+      if (keep_timing) beat_cycles[frame.number].push_back(cycle);
       frame.beat++;
       pixels_out += 8;
       last_output_cycle = cycle;

@@ -218,7 +218,12 @@ Open:
   and four corner pairs, takes 4 cycles, so a band of such pixels takes
   20,480 cycles against the 19,200 that 283.2 Mpixel/s allows
   (specification, Schedule and throughput). The bench measures 445.0
-  Mpixel/s on its mixed workload and has no such content.
+  Mpixel/s on its mixed workload. `test=dense_rate` has such content and
+  fails on the RTL of commit `7e17975`, at six lanes and at ten
+  (`make bench-lanes`) alike: its steep cells take 20,065 to 20,341 cycles
+  a band and 272.1 Mpixel/s a frame, and walls at disparities 4 and 124
+  take 16.684 and 16.723 cycles an output beat against the 16 of two cycles
+  a pixel, where a wall at 5 takes 16.006.
 - Timing margins are thin (run `backend-15`): setup +0.9 ps at SS and hold
   +1.1 ps at FF after the ECO. A top that times the block flat can read its
   inner hold a few ps worse than this, and the integration notes give no
@@ -311,6 +316,7 @@ Open:
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, coverage, faults and mutants; the flow through global placement and scan stitching; the early sign-off check and the floorplan check on that database, and the check's failing input |
 | `make bench` | Lock, design and bench checks on the RTL |
+| `make bench-lanes` | `test=dense_rate` on a copy of the RTL in `build/` whose `DENSE_LANES` default is 10 (`make bench-lanes BENCH_LANES=8` for another count) |
 | `make place` | Synthesis and the Tcl stages through detailed placement, with a report and a picture |
 | `make views` | Every stage to the routed, filled layout, its GDS and the hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF at SS and FF, netlist, `func` and `shift` SDC, pin order and chain description |
 | `make signoff` | `make views`, then `signoff run signoff/pumori_sde.toml` and the own checks |
