@@ -19,9 +19,9 @@ report_worst_slack -min -digits 1
 # Run backend-8 ended with 195 pins over the slew limit and one over the
 # capacitance limit at SS after detailed routing, most of them clock-gate
 # test enables that passed at global routing.
-# The incremental route runs no extra iterations against overflow. In run
-# backend-16 it left one M4 gcell one track over after this repair, which the
-# later incremental passes route again.
+# The incremental route runs no extra iterations against overflow, so it may
+# end with some. In run backend-16 it left one M4 gcell one track over after
+# this repair, and the congestion report locates any such gcell.
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -47,7 +47,7 @@ repair_timing -hold -hold_margin $hold_margin
 # routing, up to 389 ps against the 256 ps that the margin above aims at.
 repair_design -slew_margin 20 -cap_margin 10
 
-# Let the last pass end with overflow, which the congestion report then locates.
+# Let this pass end with overflow, which the congestion report then locates.
 # Hold buffers added at global routing overflowed it in the first back-end pass.
 global_route -start_incremental
 detailed_placement
@@ -60,6 +60,10 @@ report_worst_slack -max -digits 1
 # the hold buffers, -152.9 ps on the dense ring SRAMs' read nets, which run
 # about 180 um west to the window slots with some 300 ps of wire.
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
+
+# Repair hold on the paths that the setup repair sped up.
+# In run backend-16 the last pass ended at -12.0 ps hold without this step.
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::flow_dir/5_1_congestion_final.rpt

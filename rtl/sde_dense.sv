@@ -50,8 +50,8 @@ module sde_dense
   localparam int LEFT_DEPTH = 6;
   localparam int RIGHT_DEPTH = 4;
   localparam int PIXEL_BITS = 33;
-  localparam int SUPPORT_ENTRIES = 4;
-  localparam int ENTRY_BITS = (SUPPORT_ENTRIES > 4) ? 3 : 2;
+  localparam int SUPPORT_ENTRIES = 5;
+  localparam int ENTRY_BITS = 3;
   localparam int SECOND_PASS = 11 - LANES;
   localparam int LATENCY = 10;
   localparam int LATENCY_LIMIT = 18;
@@ -515,8 +515,7 @@ module sde_dense
   end
 
   // Stage the support columns.
-  // Copying them out here frees the entry two cycles before candidate select, so four
-  // entries keep up with one pixel every two cycles.
+  // Copying them out here frees the entry two cycles before candidate select.
   for (genvar c = 0; c < 4; c++) begin : g_support_stage
     logic support_clk;
 

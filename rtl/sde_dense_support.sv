@@ -2,8 +2,8 @@
 
 module sde_dense_support #(
   parameter int PAYLOAD = 33,
-  parameter int ENTRIES = 4,
-  parameter int INDEX_BITS = 2
+  parameter int ENTRIES = 5,
+  parameter int INDEX_BITS = 3
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -32,11 +32,13 @@ module sde_dense_support #(
   input  logic [1:0][255:0]     read_data
 );
 
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+
   logic                           allocate;
   logic [INDEX_BITS-1:0]          allocate_index;
   logic [INDEX_BITS-1:0]          issue_index;
   logic [INDEX_BITS-1:0]          retire_index;
-  logic [2:0]                     waiting;
+  logic [COUNT_BITS-1:0]          waiting;
   logic [3:0]                     head_done;
   logic [ENTRIES-1:0]             allocated;
   logic [3:0]                     allocate_need;
@@ -51,21 +53,28 @@ module sde_dense_support #(
   logic [ENTRIES-1:0][3:0]        entry_done;
   logic [ENTRIES-1:0][3:0][127:0] entry_column;
 
-  logic [3:0][INDEX_BITS-1:0]     engine_entry;
-  logic [3:0]                     engine_active;
-  logic [3:0]                     current_need;
-  logic [3:0][8:0]                current_pair;
-  logic [3:0]                     current_half;
-  logic [3:0]                     current_first;
-  logic [3:0]                     hit;
-  logic [3:0]                     landed;
-  logic [3:0]                     finish;
-  logic [3:0]                     request;
-  logic [3:0][127:0]              fill;
+  // Engines, one for each bank and candidate
+  logic [1:0][3:0][INDEX_BITS-1:0] engine_entry;
+  logic [1:0][3:0]                finish;
+  logic [1:0][3:0]                fetched;
+  logic [1:0][3:0]                request;
+  logic [1:0][3:0][8:0]           current_pair;
+  logic [1:0][3:0]                hit;
+  logic [1:0][3:0]                landed;
+  logic [1:0][3:0]                first_done;
+  logic [1:0][3:0]                half;
+  logic [1:0][3:0][10:0]          tag;
+  logic [1:0][3:0][127:0]         landing_half;
 
-  logic [3:0][127:0]              spare_data;
-  logic [3:0][9:0]                spare_column;
+  // Fill buses and spares, one for each candidate
+  logic [3:0][127:0]              fill;
+  logic [3:0][10:0]               spare_tag;
   logic [3:0]                     spare_valid;
+
+  // Row of each entry, for the spare tags
+  logic                           allocate_row;
+  logic                           last_row;
+  logic [ENTRIES-1:0]             entry_row;
 
   logic [1:0][8:0]                request_pair;
   logic [1:0]                     land_valid;
@@ -74,6 +83,12 @@ module sde_dense_support #(
   // Step an entry index around the ring
   function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
     return (index == INDEX_BITS'(ENTRIES - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  // Count the entries from the oldest waiting one
+  function automatic logic [INDEX_BITS-1:0] age(input logic [INDEX_BITS-1:0] index,
+                                                input logic [INDEX_BITS-1:0] oldest);
+    return (index >= oldest) ? index - oldest : index + INDEX_BITS'(ENTRIES) - oldest;
   endfunction
 
   // Locate the right column u - d
@@ -88,6 +103,16 @@ module sde_dense_support #(
     assign allocate_half[c] = right_column[0];
   end
 
+  // Flip the row bit at each row start
+  assign allocate_row = (allocate_u == 10'd0) ? ~last_row : last_row;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      last_row <= 1'b0;
+    else if (allocate)
+      last_row <= allocate_row;
+  end
+
   // Write the entry on allocation
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic               entry_clk;
@@ -96,6 +121,7 @@ module sde_dense_support #(
     logic [3:0][8:0]    pair_reg;
     logic [3:0]         half_reg;
     logic               first_reg;
+    logic               row_reg;
 
     sde_clock_gate u_entry_gate (
       .clk         (clk),
@@ -110,9 +136,11 @@ module sde_dense_support #(
       pair_reg <= allocate_pair;
       half_reg <= allocate_half;
       first_reg <= allocate_u == 10'd0;
+      row_reg <= allocate_row;
     end
 
     assign entry_payload[e] = payload_reg;
+    assign entry_row[e] = row_reg;
     assign entry_need[e] = need_reg;
     assign entry_pair[e] = pair_reg;
     assign entry_half[e] = half_reg;
@@ -121,11 +149,15 @@ module sde_dense_support #(
     // Hold the support columns
     for (genvar c = 0; c < 4; c++) begin : g_column
       logic         column_clk;
+      logic         column_load;
       logic [127:0] column_reg;
+
+      assign column_load = (fetched[0][c] && engine_entry[0][c] == INDEX_BITS'(e))
+                         | (fetched[1][c] && engine_entry[1][c] == INDEX_BITS'(e));
 
       sde_clock_gate u_column_gate (
         .clk         (clk),
-        .enable      (finish[c] && current_need[c] && engine_entry[c] == INDEX_BITS'(e)),
+        .enable      (column_load),
         .test_enable (test_enable),
         .gated_clk   (column_clk)
       );
@@ -138,134 +170,173 @@ module sde_dense_support #(
     end
   end
 
-  // Run one engine per candidate
-  for (genvar c = 0; c < 4; c++) begin : g_engine
-    logic                  bank;
-    logic [255:0]          landing;
-    logic                  take;
-    logic                  spare_clk;
-    logic [127:0]          spare_reg;
-    logic [9:0]            spare_column_reg;
-    logic                  spare_valid_reg;
-    logic [INDEX_BITS-1:0] entry_reg;
-    logic [INDEX_BITS-1:0] target;
-    logic                  target_new;
-    logic                  active_reg;
-    logic                  need_reg;
-    logic [8:0]            pair_reg;
-    logic                  half_reg;
-    logic                  first_reg;
+  // Run one engine for each bank and candidate.
+  // Each engine steps through every entry in order and reads only the pairs of its own
+  // bank, so that a candidate waiting on one bank does not hold up its reads on the other.
+  for (genvar b = 0; b < 2; b++) begin : g_bank_engines
+    for (genvar c = 0; c < 4; c++) begin : g_engine
+      logic                  active;
+      logic                  relevant;
+      logic [INDEX_BITS-1:0] entry_reg;
+      logic [INDEX_BITS-1:0] target;
+      logic                  target_new;
+      logic [COUNT_BITS-1:0] pending;
+      logic                  relevant_reg;
+      logic [8:0]            pair_reg;
+      logic                  half_reg;
+      logic                  first_reg;
+      logic                  row_reg;
 
-    // Load the next entry.
-    // The engine keeps its entry in registers so that its read request starts from flops.
-    assign target = finish[c] ? next_index(entry_reg) : entry_reg;
-    assign target_new = allocate & (allocate_index == target);
+      // Count the entries not yet passed
+      assign active = pending != '0;
+      assign target = finish[b][c] ? next_index(entry_reg) : entry_reg;
+      assign target_new = allocate & (allocate_index == target);
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        entry_reg <= '0;
-        active_reg <= 1'b0;
-      end else begin
-        entry_reg <= target;
-        if (finish[c])
-          active_reg <= target_new | (allocated[target] & ~entry_done[target][c]);
-        else
-          active_reg <= active_reg | target_new;
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          entry_reg <= '0;
+          pending <= '0;
+        end else begin
+          entry_reg <= target;
+          pending <= pending + COUNT_BITS'(allocate) - COUNT_BITS'(finish[b][c]);
+        end
       end
-    end
 
-    always_ff @(posedge clk) begin
-      if (finish[c] || !active_reg) begin
-        need_reg <= target_new ? allocate_need[c] : entry_need[target][c];
-        pair_reg <= target_new ? allocate_pair[c] : entry_pair[target][c];
-        half_reg <= target_new ? allocate_half[c] : entry_half[target][c];
-        first_reg <= target_new ? (allocate_u == 10'd0) : entry_first[target];
+      // Load the next entry.
+      // The engine keeps its entry in registers so that its read request starts from flops.
+      always_ff @(posedge clk) begin
+        if (finish[b][c] || !active) begin
+          relevant_reg <= target_new ? allocate_need[c] & (allocate_pair[c][0] == 1'(b))
+                                     : entry_need[target][c] & (entry_pair[target][c][0] == 1'(b));
+          pair_reg <= target_new ? allocate_pair[c] : entry_pair[target][c];
+          half_reg <= target_new ? allocate_half[c] : entry_half[target][c];
+          first_reg <= target_new ? (allocate_u == 10'd0) : entry_first[target];
+          row_reg <= target_new ? allocate_row : entry_row[target];
+        end
       end
+
+      assign engine_entry[b][c] = entry_reg;
+      assign relevant = relevant_reg;
+      assign current_pair[b][c] = pair_reg;
+
+      // Serve from the spare, a landing or a new read
+      assign hit[b][c] = active & relevant & spare_valid[c] & ~first_reg
+                       & (spare_tag[c] == {row_reg, pair_reg, half_reg});
+      assign landed[b][c] = active & relevant & land_valid[b] & (land_pair[b] == pair_reg) & ~hit[b][c];
+      assign finish[b][c] = active & (~relevant | fetched[b][c]);
+      assign request[b][c] = active & relevant & ~hit[b][c] & ~landed[b][c];
+      assign first_done[b][c] = finish[b][c] & first_reg;
+      assign half[b][c] = half_reg;
+      assign tag[b][c] = {row_reg, pair_reg, half_reg};
+      assign landing_half[b][c] = half_reg ? read_data[b][255:128] : read_data[b][127:0];
     end
+  end
 
-    assign engine_entry[c] = entry_reg;
-    assign engine_active[c] = active_reg;
-    assign current_need[c] = need_reg;
-    assign current_pair[c] = pair_reg;
-    assign current_half[c] = half_reg;
-    assign current_first[c] = first_reg;
-    assign bank = current_pair[c][0];
-    assign landing = read_data[bank];
+  // Fill one column of each candidate a cycle.
+  // A landing goes ahead of the spare, and bank 0 ahead of bank 1. The spare keeps the
+  // upper column of a pair read for its lower one, which the next pixel of the cell
+  // needs. An engine that lands behind the other keeps its own column there if it is an
+  // upper one, and one whose hit waits keeps the spare as it is. Otherwise the pixel
+  // reads the pair again later.
+  for (genvar c = 0; c < 4; c++) begin : g_spare
+    logic         spare_clk;
+    logic         spare_write;
+    logic         spare_bank;
+    logic [127:0] spare_reg;
 
-    // Serve from the spare, a landing or a new read
-    assign hit[c] = spare_valid[c] & ~current_first[c] & (spare_column[c] == {current_pair[c], current_half[c]});
-    assign landed[c] = land_valid[bank] & (land_pair[bank] == current_pair[c]);
-    assign finish[c] = engine_active[c] & (~current_need[c] | hit[c] | landed[c]);
-    assign request[c] = engine_active[c] & current_need[c] & ~hit[c] & ~landed[c];
-    assign take = finish[c] & current_need[c] & ~hit[c];
+    assign fetched[0][c] = landed[0][c] | (hit[0][c] & ~landed[1][c]);
+    assign fetched[1][c] = (landed[1][c] & ~landed[0][c]) | (hit[1][c] & ~landed[0][c] & ~hit[0][c]);
 
     always_comb begin
-      if (hit[c])
-        fill[c] = spare_data[c];
-      else if (current_half[c])
-        fill[c] = landing[255:128];
+      if (landed[0][c])
+        fill[c] = landing_half[0][c];
+      else if (landed[1][c])
+        fill[c] = landing_half[1][c];
       else
-        fill[c] = landing[127:0];
+        fill[c] = spare_reg;
     end
 
-    // Keep the other column of a landed pair.
-    // The next pixel of a cell usually needs it.
+    // Choose what the spare keeps
+    always_comb begin
+      spare_write = 1'b0;
+      spare_bank = 1'b0;
+      if (landed[0][c] && landed[1][c] && half[1][c]) begin
+        spare_write = 1'b1;
+        spare_bank = 1'b1;
+      end else if (landed[0][c] && !half[0][c] && !hit[1][c]) begin
+        spare_write = 1'b1;
+      end else if (landed[1][c] && !landed[0][c] && !half[1][c] && !hit[0][c]) begin
+        spare_write = 1'b1;
+        spare_bank = 1'b1;
+      end
+    end
+
     sde_clock_gate u_spare_gate (
       .clk         (clk),
-      .enable      (take),
+      .enable      (spare_write),
       .test_enable (test_enable),
       .gated_clk   (spare_clk)
     );
 
     always_ff @(posedge spare_clk) begin
-      spare_reg <= current_half[c] ? landing[127:0] : landing[255:128];
+      spare_reg <= read_data[spare_bank][255:128];
     end
-
-    assign spare_data[c] = spare_reg;
 
     always_ff @(posedge clk) begin
-      if (take)
-        spare_column_reg <= {current_pair[c], ~current_half[c]};
+      if (spare_write)
+        spare_tag[c] <= {tag[spare_bank][c][10:1], 1'b1};
     end
-
-    assign spare_column[c] = spare_column_reg;
 
     // Drop the spare at a row start
     always_ff @(posedge clk) begin
       if (rst)
-        spare_valid_reg <= 1'b0;
-      else if (take)
-        spare_valid_reg <= 1'b1;
-      else if (finish[c] && current_first[c])
-        spare_valid_reg <= 1'b0;
+        spare_valid[c] <= 1'b0;
+      else if (spare_write)
+        spare_valid[c] <= 1'b1;
+      else if (first_done[0][c] || first_done[1][c])
+        spare_valid[c] <= 1'b0;
     end
-
-    assign spare_valid[c] = spare_valid_reg;
   end
 
-  // Pick one read per bank, the lowest candidate first
+  // Pick one read per bank, the oldest entry first.
+  // The order is ranked a cycle late to keep it off the path to the ring address, which
+  // only moves the priority, never the data.
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic [3:0] wants;
-    logic [3:0] chosen;
+    logic [3:0][3:0] older;
+    logic [3:0]      chosen;
 
-    for (genvar c = 0; c < 4; c++) begin : g_want
-      assign wants[c] = request[c] & (current_pair[c][0] == 1'(b));
-      if (c == 0) begin : g_first
-        assign chosen[c] = wants[c];
-      end else begin : g_later
-        assign chosen[c] = wants[c] & ~|wants[c-1:0];
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          older[i][j] <= (age(engine_entry[b][i], issue_index) < age(engine_entry[b][j], issue_index))
+                       | ((age(engine_entry[b][i], issue_index) == age(engine_entry[b][j], issue_index)) & (i < j));
+        end
       end
+    end
+
+    for (genvar c = 0; c < 4; c++) begin : g_choose
+      logic [3:0] beaten;
+
+      for (genvar j = 0; j < 4; j++) begin : g_rival
+        if (j == c) begin : g_self
+          assign beaten[j] = 1'b0;
+        end else begin : g_other
+          assign beaten[j] = request[b][j] & older[j][c];
+        end
+      end
+
+      assign chosen[c] = request[b][c] & ~|beaten;
     end
 
     always_comb begin
       request_pair[b] = '0;
       for (int c = 0; c < 4; c++) begin
         if (chosen[c])
-          request_pair[b] = request_pair[b] | current_pair[c];
+          request_pair[b] = request_pair[b] | current_pair[b][c];
       end
     end
 
-    assign read_request[b] = |wants;
+    assign read_request[b] = |request[b];
     assign read_word[b] = request_pair[b][6:1];
   end
 
@@ -297,7 +368,7 @@ module sde_dense_support #(
         issue_index <= next_index(issue_index);
       if (retire)
         retire_index <= next_index(retire_index);
-      waiting <= waiting + {2'd0, allocate} - {2'd0, issue};
+      waiting <= waiting + COUNT_BITS'(allocate) - COUNT_BITS'(issue);
       for (int e = 0; e < ENTRIES; e++) begin
         if (allocate && allocate_index == INDEX_BITS'(e))
           allocated[e] <= 1'b1;
@@ -305,8 +376,9 @@ module sde_dense_support #(
           allocated[e] <= 1'b0;
         for (int c = 0; c < 4; c++) begin
           if (allocate && allocate_index == INDEX_BITS'(e))
-            entry_done[e][c] <= 1'b0;
-          else if (finish[c] && engine_entry[c] == INDEX_BITS'(e))
+            entry_done[e][c] <= ~allocate_need[c];
+          else if ((fetched[0][c] && engine_entry[0][c] == INDEX_BITS'(e))
+                   || (fetched[1][c] && engine_entry[1][c] == INDEX_BITS'(e)))
             entry_done[e][c] <= 1'b1;
         end
       end
@@ -318,11 +390,13 @@ module sde_dense_support #(
   // Offer the oldest pixel.
   // It may issue in the cycle its last column lands.
   for (genvar c = 0; c < 4; c++) begin : g_head
-    assign head_done[c] = entry_done[issue_index][c] | (finish[c] & (engine_entry[c] == issue_index));
+    assign head_done[c] = entry_done[issue_index][c]
+                        | (fetched[0][c] & (engine_entry[0][c] == issue_index))
+                        | (fetched[1][c] & (engine_entry[1][c] == issue_index));
   end
 
   assign head_entry = issue_index;
-  assign head_valid = (waiting != 3'd0) & (&head_done);
+  assign head_valid = (waiting != '0) & (&head_done);
   assign head_payload = entry_payload[head_entry];
   assign head_usable = entry_need[head_entry];
 
