@@ -516,6 +516,14 @@ module pumori_sde_tb;
       int walls [3] = '{4, 124, 5};
       sde_config_t steep = sized_config(width, height);
       real band_limit = REQUIRED_CYCLES_PER_PIXEL * GRID_STEP * width;
+      real beat_limit = REQUIRED_CYCLES_PER_PIXEL * 8;
+      int middle_first = 16;
+      int middle_last = per_row - 17;
+      longint middle_span = 0;
+      int middle_intervals = 0;
+      real middle_mean;
+      real worst_row_mean = 0.0;
+      int worst_row = -1;
       int slow_bands [$];
       int slow_walls [$];
       longint worst_band = 0;
@@ -551,6 +559,35 @@ module pumori_sde_tb;
       if (slow_bands.size() > 0) begin
         misses.push_back($sformatf("%s %s over %0.0f cycles, worst %0d", (slow_bands.size() == 1) ? "band" : "bands",
                                    number_list(slow_bands), band_limit, worst_band));
+      end
+
+      // Time the middle of each row of the interior bands
+      // Columns 128 to 895 of a steep row reach the dense fetch's derived worst case, so they must keep
+      // the required rate by themselves: 3.75 cycles a pixel is 30 cycles an output beat of 8 pixels.
+      for (int band = 1; GRID_STEP * (band + 1) < height; band++) begin
+        for (int row = GRID_STEP * band; row < GRID_STEP * (band + 1); row++) begin
+          longint row_span = 0;
+          real row_mean;
+          for (int beat = middle_first; beat <= middle_last; beat++) begin
+            int index = row * per_row + beat;
+            row_span += scoreboard.beat_cycles[first][index] - scoreboard.beat_cycles[first][index - 1];
+          end
+          row_mean = real'(row_span) / (middle_last - middle_first + 1);
+          if (row_mean > worst_row_mean) begin
+            worst_row_mean = row_mean;
+            worst_row = row;
+          end
+          middle_span += row_span;
+          middle_intervals += middle_last - middle_first + 1;
+        end
+      end
+      if (middle_intervals == 0) fail("dense rate: no interval in the middle of the steep rows");
+      middle_mean = real'(middle_span) / middle_intervals;
+      $display("%s  steep row middles: %0.3f cycles a beat over %0d intervals, worst row %0d at %0.3f, limit %0.1f",
+               stamp(), middle_mean, middle_intervals, worst_row, worst_row_mean, beat_limit);
+      if (middle_mean > beat_limit) begin
+        misses.push_back($sformatf("steep row middles at %0.3f cycles a beat, over %0.1f (worst row %0d at %0.3f)",
+                                   middle_mean, beat_limit, worst_row, worst_row_mean));
       end
 
       // Time the frame from its first beat to the next frame's
