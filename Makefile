@@ -49,7 +49,7 @@ check-global-fails: $(GLOBAL_ODB)
 	@echo "check-global-fails: PASS, the check failed on the flipped macro"
 
 # Test command of the project
-ci: rtl-checks early-global check-global check-global-fails
+ci: rtl-checks bench-lanes early-global check-global check-global-fails
 
 # Own checks on the final database
 include scripts/own.mk

@@ -125,8 +125,8 @@ Plan review
      - The extension lets same-step checks run one step later, and the budget
        counts flush, fill and triangulation: about 11,300 cycles per band
        nominal, against 19,200.
-     - Bench run ``test=workload`` (445.0 Mpixel/s on two 1024 x 48 frames
-       of mixed and occluded scenes). Passing. A workload on a near plane
+     - Bench run ``test=workload`` (449.6 Mpixel/s on two 1024 x 48 frames
+       of mixed and occluded scenes, run ``rtl-6``). Passing. A workload on a near plane
        alone is not run.
    * - R10
      - The limits' ``cells = 100000`` lets a synthesis of up to 150,000 cells

@@ -119,21 +119,22 @@ Path                               Budget at 1024 wide
 =================================  ====================================================
 Dense matcher                      ``ceil(11 / DENSE_LANES)`` = 2 cycles a pixel where
                                    the prior window moves little from pixel to pixel
-                                   (10,240 cycles a band), up to about 3 in steep
-                                   cells. A pixel that misses its four window pairs
-                                   and four corner pairs takes 4 cycles on the two
-                                   ring banks, more where they fall unevenly
+                                   (10,240 cycles a band). In steep cells the ring
+                                   banks bound the rate: at most 4 window reads, 2.4
+                                   corner reads and 0.5 pair writes a pixel, 3.45
+                                   cycles on the two banks
 Support row                        about 103 steps of 75 cycles, a row-end flush of
                                    about 400, gap fill about 400 and triangulation
                                    about 400, so about 9,300 cycles; at most about
                                    12,500 with every check bunched
 Band                               ``max(dense matcher, 2,048 + support row)``, about
-                                   11,300 cycles nominal (481 Mpixel/s), 20,480 where
-                                   every pixel takes 4 cycles (266 Mpixel/s)
+                                   11,300 cycles nominal (481 Mpixel/s), 17,664 where
+                                   every pixel takes 3.45 cycles (308 Mpixel/s) and
+                                   no bank cycle is lost
 Descriptor pipes                   one column per cycle each, below 60% busy
 Line buffer SRAM                   below 45% of cycles per SRAM
 Required                           283.2 Mpixel/s is 3.75 cycles a pixel, so 19,200
-                                   cycles a band, which the fetch's worst case exceeds
+                                   cycles a band
 =================================  ====================================================
 
 Support matcher. The rings hold 128 columns and one read returns two
@@ -155,10 +156,17 @@ Dense fetch and the latency bound. The prior window ``p - 3`` to ``p + 3``
 covers seven consecutive right columns, four pairs at most, two in each bank.
 It is read in a fixed two-cycle slot, and pairs still held from the previous
 pixel are not read again. Support candidates do not depend on the plane, so
-their pairs are prefetched in the free slots, as are the ring writes. A pixel
-enters the plane read only when everything it needs and an output credit are
-present. From the plane read onward nothing stalls, so the latency is a fixed
-count that an assertion in the RTL checks in every simulation.
+their pairs are prefetched in the free slots, as are the ring writes. The
+prefetch holds five pixels and has one read engine for each bank and
+candidate, and each bank serves the oldest waiting pixel first. The engines of
+one bank go on while the other bank is busy, which keeps both banks at work
+where the four corner disparities are equal mod 4 and every corner of a pixel
+falls on one bank. A spare register for each candidate keeps the upper column
+of a pair read for its lower one, which the next pixel of the cell needs, so a
+corner costs at most three reads in a cell of five pixels. A pixel enters the plane read only when
+everything it needs and an output credit are present. From the plane read
+onward nothing stalls, so the latency is a fixed count that an assertion in
+the RTL checks in every simulation.
 
 Clocks, resets, modes and test
 ------------------------------

@@ -400,7 +400,7 @@ the run's own reports at SS unless a column says otherwise.
      - \-
    * - backend-16
      - 408f7d3 from an empty folder, global routing at 34ad351, a81ae9f and a0c65fe
-     - synthesis to global routing with the fixed RTL and every register copy in the scan chains; detailed route not started
+     - synthesis to global routing with the fixed RTL and every register copy in the scan chains; detailed route stopped in pin access when the dense fetch changed
      - -11.6 at global routing
      - -0.03
      - -12.0
@@ -411,6 +411,26 @@ the run's own reports at SS unless a column says otherwise.
    * - ci-13
      - 67d30db
      - ``.ci/run`` on a fresh clone with an empty HOME, 31 minutes; lock, design, bench, coverage, mutants and faults pass, the early sign-off check, the floorplan check and its failing input pass on the stitched database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - synth-fetch
+     - 5e32406 with probe RTL, e559c56
+     - synthesis of four versions of the dense support prefetch, against the fixed outline
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 111,902 for e559c56
+     - 34,328 for e559c56, 53.7% at the floorplan
+   * - rtl-6
+     - e559c56, 4ade075
+     - ``signoff run --only lock,design,bench``, ``make bench-lanes`` and ``make rtl-checks`` on the new fetch; 11 of 11 bench runs pass, ``test=dense_rate`` at 17,540 to 18,399 cycles a band, 307.3 Mpixel/s and 29.6 cycles a beat in the steep row middles at six and at ten lanes, workload 449.6 Mpixel/s; lines 99.6%, branches 99.4%; mutants 28 of 30 at e559c56, with a prefetch engine's ``first_reg`` inverted surviving, and 29 of 30 with the row-middle check of 4ade075, which catches it
      - \-
      - \-
      - \-

@@ -144,10 +144,12 @@ Against run ``backend-13``'s global route (-7.7 ps setup on 3 endpoints,
 +5.0 ps hold), setup is close and hold is 17 ps worse, since the last
 setup repair follows the hold repair. The overflow at the end was not
 counted: the incremental route prints its table only when verbose, and the
-stage's database does not give it back. The detailed route was not started
-in this session, so the database ``5_1_grt.odb`` of 05:01 is where the run
-goes on, with the detailed route, the timing ECO and the sign-off still to
-run.
+stage's database does not give it back. The detailed route started from
+that database in the next session and was stopped after about 25 minutes
+at 14 threads (45.9 GB resident), still in pin access before its first
+iteration, once
+the dense fetch change of commit ``e559c56`` made the run's RTL out of
+date. Run ``backend-17`` lays out that RTL from an empty folder.
 
-Not run in this run: the detailed route and every later stage, the hand-off
-views, ``signoff run`` and the own checks on a final database.
+Not run in this run: the detailed route to its end and every later stage,
+the hand-off views, ``signoff run`` and the own checks on a final database.

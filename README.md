@@ -11,10 +11,13 @@ clock at 1.0625 GHz (941 ps) and ten SRAMs.
 **The block is not signed off.** Run `backend-15` (commit `1cad3c8`, with
 `bd6372d` pulled in before its sign-off, `runs/backend-15.rst`) gave SIGNOFF
 PASS, and the figures below come from it unless a row names another run. Its
-layout is no longer the design, for three reasons:
+layout is no longer the design, for four reasons:
 
 - it is built from the RTL before the reload-request fix (commit `09c925e`,
   below), under which a core reset held every register write on the bus;
+- it is built from the RTL before the dense fetch change (commit `e559c56`,
+  below), whose fetch took up to 20,341 cycles a band on steep cells against
+  the 19,200 that 283.2 Mpixel/s allows;
 - its flow leaves 1,337 register copies outside every scan chain, which the
   chain trace and the chain check count as violations (run `chains-1`, on
   that flow's cloning-stage database), so it is not full scan;
@@ -22,14 +25,11 @@ layout is no longer the design, for three reasons:
   description.
 
 The flow now stitches every register copy into chains 1 to 15, and `make
-views` writes the three missing views. Run `backend-16`, a `make signoff`
-from an empty build folder at commit `408f7d3`, lays out the fixed RTL with
-the copies in the chains. It ended its global route at -11.6 ps setup and
--12.0 ps hold, after a second setup repair that the SRAM read nets needed,
-with overflow reported and not counted (`runs/backend-16.rst`). Its
-detailed route, timing ECO and sign-off are the next work. The open items
-are in `signoff/pending` and under What is open below. No single invocation
-of `make signoff` from an empty folder has reached the end on this build
+views` writes the three missing views. Run `backend-17`, a `make signoff`
+from an empty build folder at commit `e559c56`, lays out the current design
+(`runs/backend-17.rst`); its detailed route, timing ECO and sign-off are the next work. The open items are in
+`signoff/pending` and under What is open below. No single invocation of
+`make signoff` from an empty folder has reached the end on this build
 machine, which needs about eight hours for it.
 
 ![Routed layout, run backend-13](runs/img/routed.png)
@@ -59,17 +59,20 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | --- | --- | --- |
 | `e9866a8` | The support point index is stored without its bit 0, which is always 0, and the search index appends the slot number as bit 0 | The rtl check of run `backend-7` found random-run differences: synthesis tied the bit to 0, while an odd start value of the RTL reached the check queue |
 | `09c925e` | The core's reload request is low in reset and rises in the first cycle out of reset until the first copy | Held high through a core reset, it started a transfer that the core could not acknowledge, so `BUSY` stayed high and every register write waited on the bus for the whole reset; `test=core_reset` fails on it (commit `2a36919`) |
+| `e559c56` | The dense support prefetch holds five pixels and has one read engine for each ring bank and candidate, with the oldest pixel first on each bank and one spare register for each candidate | With the four corner disparities equal mod 4, every corner read of a pixel fell on one bank while the other stood idle: `test=dense_rate` (commit `5e32406`) fails on the earlier fetch with 20,065 to 20,341 cycles a band, 272.1 Mpixel/s on steep cells and 16.7 cycles an output beat on walls at disparities 4 and 124 |
 
 ## Targets and results
 
 | Target | Goal | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Bench runs on the RTL | every run passes | 10 of 10 pass | `ci-12` | `6799313` |
-| Sustained throughput | >= 283.2 Mpixel/s | 445.0 Mpixel/s (234,754 cycles, two 1024 x 48 frames) | `ci-12` | `6799313` |
+| Bench runs on the RTL | every run passes | 11 of 11 pass | `rtl-6` | `e559c56` |
+| Sustained throughput | >= 283.2 Mpixel/s | 449.6 Mpixel/s (232,372 cycles, two 1024 x 48 frames) | `rtl-6` | `e559c56` |
+| Dense rate on steep cells (`test=dense_rate`) | <= 19,200 cycles a band, >= 283.2 Mpixel/s | 17,540 to 18,399 cycles a band, 307.3 Mpixel/s, and 29.6 cycles an output beat in the middle of the rows against 30 (3.75 cycles a pixel), the same at six and at ten lanes | `rtl-6` | `4ade075` |
+| Dense rate on walls (`test=dense_rate`) | 2 cycles a pixel, 16 cycles an output beat | 16.000, 16.042 and 16.000 cycles a beat at disparities 4, 124 and 5, against the bench's limit of 16.05 | `rtl-6` | `e559c56` |
 | Plane read to output beat | <= 18 cycles | 10 cycles, asserted in every run | `rtl-5` | `edb6e46` |
 | Extra-stage fault caught | the bench fails | caught by the latency assertion | `rtl-5` | `edb6e46` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `ci-12` | `6799313` |
-| Mutants | 85% over all, 70% in control logic | 29 of 30, 20 of 20 | `ci-12` | `6799313` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `rtl-6` | `e559c56` |
+| Mutants | 85% over all, 70% in control logic | 29 of 30, 20 of 20; without the row-middle check of `test=dense_rate`, 28 of 30, a prefetch engine's `first_reg` inverted surviving | `rtl-6` | `4ade075` |
 | Placed cells | about 50,000 | 109,317 at `DENSE_LANES` = 6 (open) | `place-4` | `0287413` |
 | `DENSE_LANES` | 6 to 10 | 6 | `stage-slack-lanes` | `4e6a25c` |
 | Early sign-off (constraints, taps) | pass | PASS on the stitched database | `place-4` | `0287413` |
@@ -205,25 +208,35 @@ Closed in this version:
 Open:
 
 - The layout of record (run `backend-15`) is built from the RTL before the
-  reload-request fix, holds 1,337 register copies outside every scan chain
-  and has no pin order, `shift` SDC or chain description. Run `backend-16`
-  lays out the current design and stopped after global routing, where
-  hold is -12.0 ps and the last incremental route reports overflow that the
-  flow does not count.
+  reload-request fix and the dense fetch change, holds 1,337 register copies
+  outside every scan chain and has no pin order, `shift` SDC or chain
+  description. Run `backend-17` lays out the current design and
+  has not reached its detailed route.
 - The dense ring SRAMs' read data runs about 180 um west to the window slot
   registers. Those nets lost up to 150 ps when the last pass of global
   routing routed them again after the hold buffers, and a second setup
   repair now follows that pass (run `backend-16`).
-- The dense matcher's worst case, a pixel that misses its four window pairs
-  and four corner pairs, takes 4 cycles, so a band of such pixels takes
-  20,480 cycles against the 19,200 that 283.2 Mpixel/s allows
-  (specification, Schedule and throughput). The bench measures 445.0
-  Mpixel/s on its mixed workload. `test=dense_rate` has such content and
-  fails on the RTL of commit `7e17975`, at six lanes and at ten
-  (`make bench-lanes`) alike: its steep cells take 20,065 to 20,341 cycles
-  a band and 272.1 Mpixel/s a frame, and walls at disparities 4 and 124
-  take 16.684 and 16.723 cycles an output beat against the 16 of two cycles
-  a pixel, where a wall at 5 takes 16.006.
+- The dense fetch meets its derived worst case with a thin margin. In the
+  middle of the rows of the steep cells of `test=dense_rate` (columns 128
+  to 895) each ring bank serves 1.98 window reads, 1.21 corner reads and
+  0.26 pair writes a pixel, which is that case (specification, Schedule and
+  throughput), in a probe with bank counters (`runs/synth-fetch.rst`).
+  There the bench measures 29.6 cycles an output beat (run `rtl-6`), 3.70
+  cycles a pixel against the 3.75 allowed, so a band made only of such
+  pixels would take about 18,950 cycles against 19,200. The bench checks the
+  mean over those row middles against 30 cycles a beat, which single rows
+  already exceed (row 17 at 30.8), and the mutant that it catches, a
+  prefetch engine's `first_reg` inverted, reaches only 30.2.
+- The wall at disparity 124 of `test=dense_rate` takes 16.042 cycles a beat
+  against the bench's limit of 16.05, about five cycles a row over 16. In a
+  probe on a wall of other texture every slower beat was the 15th or 16th
+  of its row (columns 120 to 135), at the wall's left edge, where the right
+  image holds no match and the cells are steep.
+- Where both engines of a candidate land in one cycle, the one on bank 1
+  keeps its column only if it is an upper one, and the spare keeps only
+  upper columns, so a pixel may read a pair again. The prefetch was sized on
+  `test=dense_rate` in probes of the RTL with other depths, recorded in
+  `runs/synth-fetch.rst`.
 - Timing margins are thin (run `backend-15`): setup +0.9 ps at SS and hold
   +1.1 ps at FF after the ECO. A top that times the block flat can read its
   inner hold a few ps worse than this, and the integration notes give no
@@ -257,17 +270,12 @@ Open:
   report and physical-figures scripts separately; and the back end reads
   its two corners through a procedure of its own beside the single-corner
   one.
-- Weaknesses of this version's flow changes, left as they are so that run
-  `backend-16`'s global route stays current by its content stamps: the
-  comment on the middle incremental route of global routing says that the
-  later passes route its overflow again, but the last pass still reports
-  overflow; the comment that lets the last pass end with overflow now sits
-  on the pass before the second setup repair; that repair follows the hold
-  repair and leaves hold at -12.0 ps, where a hold repair after it belongs;
-  the cloning stage sweeps every buffer of the design for ones left without
-  loads by the stitching, which found none; and the pin order and chain
-  description script traces the chains with a procedure of its own beside
-  the two of the own checks.
+- Weaknesses of the recent flow changes: the cloning stage sweeps every
+  buffer of the design for ones left without loads by the stitching, which
+  found none; the pin order and chain description script traces the chains
+  with a procedure of its own beside the two of the own checks; and the own
+  checks build the loose-copy database twice, once for each check that reads
+  it.
 - Weaknesses of the earlier flow changes: the ECO reads the extracted
   parasitics again after each set of rounds, because a swap leaves the
   timer's worst-slack report stale (-1,066.9 ps after one swap in a probe,
@@ -314,7 +322,7 @@ Open:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench, coverage, faults and mutants; the flow through global placement and scan stitching; the early sign-off check and the floorplan check on that database, and the check's failing input |
+| `make ci` | The test command: lock, design, bench, coverage, faults and mutants; `test=dense_rate` at ten lanes; the flow through global placement and scan stitching; the early sign-off check and the floorplan check on that database, and the check's failing input |
 | `make bench` | Lock, design and bench checks on the RTL |
 | `make bench-lanes` | `test=dense_rate` on a copy of the RTL in `build/` whose `DENSE_LANES` default is 10 (`make bench-lanes BENCH_LANES=8` for another count) |
 | `make place` | Synthesis and the Tcl stages through detailed placement, with a report and a picture |
