@@ -98,13 +98,13 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Final netlist against the synthesized one | proved equal | PASS | `backend-15` | `1cad3c8` |
 | Final netlist against the RTL | proved equal | PASS, the rtl group; 1 of 71,289 compare points rests on 20,000 random cycles | `backend-15` | `1cad3c8` |
 | Scan chains hold every scan flop | pass on the final database | FAIL for the flow of the layout of record: 1,337 register copies outside every chain, in the chain trace and the chain check on its cloning-stage database (open) | `chains-1` | `6180044` |
-| Scan chains hold every scan flop, restitched flow | pass on the final database | PASS on the cloning-stage database only: 23,245 scan flops, 1,351 copies among them, in chains of 250 and 15 x 1,533 flops, and every chain shifts; the final database is not built yet (open) | `backend-16` | `408f7d3` |
+| Scan chains hold every scan flop, current flow | pass on the final database | PASS on the cloning-stage database only: 23,891 scan flops, 1,273 register copies among them, in chains of 250 and 15 x 1,576 or 1,577 flops, and every chain shifts; the final database is not built yet (open) | `backend-17` | `e559c56` |
 | Four-state reset check | pass | PASS on the final database | `backend-15` | `1cad3c8` |
 | Gate-level runs, both netlists | every run passes | PASS, 20 of 20 | `backend-15` | `1cad3c8` |
 | Power and IR drop at SS | recorded, drop <= 3% | 88.14 mW; ir PASS | `backend-15` | `1cad3c8` |
 | DRC, LVS, electrical, clocks | sign-off | PASS, every item | `backend-15` | `1cad3c8` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass; frozen, antenna, rebuilt, levels and record not applicable | `backend-15` | `bd6372d` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, `func` and `shift` SDC, pin order, chain description | `make views` writes all of them; the pin order, chain description and `shift` SDC scripts ran on run `backend-16`'s cloning-stage database, where the chain description agrees with the chain trace in every chain's length and polarity; no final database yet (open) | `backend-16` | `da35919` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, `func` and `shift` SDC, pin order, chain description | `make views` writes all of them; the pin order, chain description and `shift` SDC scripts ran on run `backend-17`'s cloning-stage database, where the chain description agrees with the chain trace in every chain's length and polarity; no final database yet (open) | `backend-17` | `e559c56` |
 | `make signoff` from an empty build folder | every stage rebuilt, sign-off and own checks run | two invocations on one build folder: run `backend-14` from an empty folder through global routing, run `backend-15` from the detailed route to the end (see the records) | `backend-15` | `1cad3c8` |
 
 Run `rtl-4` is `make rtl-checks` on a clone of commit `c473d73`, whose RTL
