@@ -438,3 +438,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - ci-14
+     - 1911cd8
+     - ``.ci/run`` on a fresh clone with an empty HOME, 33 minutes, beside run backend-17's global routing; bench 15 of 15 items with ``test=dense_rate``, ``test=dense_rate`` at ten lanes, coverage, mutants and faults pass, the early sign-off check, the floorplan check and its failing input pass on the stitched database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -65,14 +65,14 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 
 | Target | Goal | Result | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Bench runs on the RTL | every run passes | 11 of 11 pass | `rtl-6` | `e559c56` |
-| Sustained throughput | >= 283.2 Mpixel/s | 449.6 Mpixel/s (232,372 cycles, two 1024 x 48 frames) | `rtl-6` | `e559c56` |
+| Bench runs on the RTL | every run passes | 11 of 11 pass | `ci-14` | `1911cd8` |
+| Sustained throughput | >= 283.2 Mpixel/s | 449.6 Mpixel/s (232,372 cycles, two 1024 x 48 frames) | `ci-14` | `1911cd8` |
 | Dense rate on steep cells (`test=dense_rate`) | <= 19,200 cycles a band, >= 283.2 Mpixel/s | 17,540 to 18,399 cycles a band, 307.3 Mpixel/s, and 29.6 cycles an output beat in the middle of the rows against 30 (3.75 cycles a pixel), the same at six and at ten lanes | `rtl-6` | `4ade075` |
 | Dense rate on walls (`test=dense_rate`) | 2 cycles a pixel, 16 cycles an output beat | 16.000, 16.042 and 16.000 cycles a beat at disparities 4, 124 and 5, against the bench's limit of 16.05 | `rtl-6` | `e559c56` |
 | Plane read to output beat | <= 18 cycles | 10 cycles, asserted in every run | `rtl-5` | `edb6e46` |
 | Extra-stage fault caught | the bench fails | caught by the latency assertion | `rtl-5` | `edb6e46` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `rtl-6` | `e559c56` |
-| Mutants | 85% over all, 70% in control logic | 29 of 30, 20 of 20; without the row-middle check of `test=dense_rate`, 28 of 30, a prefetch engine's `first_reg` inverted surviving | `rtl-6` | `4ade075` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `ci-14` | `1911cd8` |
+| Mutants | 85% over all, 70% in control logic | 29 of 30, 20 of 20; without the row-middle check of `test=dense_rate`, 28 of 30, a prefetch engine's `first_reg` inverted surviving (run `rtl-6`) | `ci-14` | `1911cd8` |
 | Placed cells | about 50,000 | 109,317 at `DENSE_LANES` = 6 (open) | `place-4` | `0287413` |
 | `DENSE_LANES` | 6 to 10 | 6 | `stage-slack-lanes` | `4e6a25c` |
 | Early sign-off (constraints, taps) | pass | PASS on the stitched database | `place-4` | `0287413` |
