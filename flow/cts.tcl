@@ -323,6 +323,24 @@ proc hoist_clock_pin {iterm driver} {
   return 1
 }
 
+# Move each late register, or its clock gate, up one level, once for each pin
+proc hoist_late {late} {
+  set moved {}
+  set count 0
+  foreach inst $late {
+    lassign [clock_driver $inst] iterm net driver
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      lassign [clock_driver $driver] iterm net driver
+    }
+    if {$iterm in $moved} {
+      continue
+    }
+    lappend moved $iterm
+    incr count [hoist_clock_pin $iterm $driver]
+  }
+  return $count
+}
+
 set block [ord::get_db_block]
 set port_registers [clk_port_registers]
 stage_note "[llength $port_registers] registers on clk port paths"
@@ -369,19 +387,7 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     }
     [[$buffer findITerm Y] getNet] setSigType CLOCK
   }
-  # Move each late register, or its clock gate, up one level, once a round
-  set moved {}
-  foreach inst $late {
-    lassign [clock_driver $inst] iterm net driver
-    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
-      lassign [clock_driver $driver] iterm net driver
-    }
-    if {$iterm in $moved} {
-      continue
-    }
-    lappend moved $iterm
-    incr hoisted [hoist_clock_pin $iterm $driver]
-  }
+  incr hoisted [hoist_late $late]
   estimate_parasitics -placement
 }
 set worst 0.0
@@ -389,6 +395,56 @@ foreach entry [port_offsets $port_registers] {
   set worst [expr {max($worst, abs([lindex $entry 2]))}]
 }
 stage_note "port registers: $delay_count delay buffers, $hoisted clock pins moved up, worst offset [format %.1f $worst] ps at SS"
+
+# Bring the window slot registers up to the mean clock arrival
+# They take the dense ring SRAMs' read data with no logic between. In run
+# backend-17 their gated clocks arrived about 230 ps after the SRAMs', so hold
+# repair buffered the read nets, which also carry the window's bypass to the
+# lanes, and setup fell to -179.1 ps at global routing. Moving their clock gates
+# up the tree meets that hold without buffers and launches the slots earlier.
+
+# {instance clock_pin offset_ps} of each window slot register, as port_offsets
+proc slot_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set offsets {}
+  dict for {pin corners} $pins {
+    if {[regexp {^u_dense\.u_window\.g_slot\\?\[[0-9]\\?\]\.slot_reg} [get_full_name [$pin instance]]]} {
+      lappend offsets [list [sta::sta_to_db_inst [$pin instance]] $pin [expr {([dict get $corners slow] - $mean) * 1e12}]]
+    }
+  }
+  if {![llength $offsets]} {
+    stage_fail "no window slot registers found"
+  }
+  return $offsets
+}
+
+set slot_hoisted 0
+for {set round 1} {$round <= $port_rounds} {incr round} {
+  set late {}
+  foreach entry [slot_offsets] {
+    lassign $entry inst pin offset
+    if {$offset > $port_goal_ps} {
+      lappend late $inst
+    }
+  }
+  stage_note "window slot registers, round $round: [llength $late] late"
+  if {![llength $late]} {
+    break
+  }
+  set count [hoist_late $late]
+  if {!$count} {
+    break
+  }
+  incr slot_hoisted $count
+  estimate_parasitics -placement
+}
+set worst -1e9
+set slot_entries [slot_offsets]
+foreach entry $slot_entries {
+  set worst [expr {max($worst, [lindex $entry 2])}]
+}
+stage_note "window slot registers: [llength $slot_entries], $slot_hoisted clock pins moved up, latest [format %+.1f $worst] ps from the mean at SS"
 
 # Read the constraints again with the tree built and the port registers moved
 read_constraints $::constraints_dir/pumori_sde_flow.sdc

@@ -59,11 +59,9 @@ report_worst_slack -max -digits 1
 # In run backend-16 the setup repair above left -33.0 ps, and this pass, after
 # the hold buffers, -152.9 ps on the dense ring SRAMs' read nets, which run
 # about 180 um west to the window slots with some 300 ps of wire.
+# A hold repair after it, in run backend-17, buffered the SRAM read nets again
+# and took setup from -25.5 ps to -179.1 ps, so hold is left to the timing ECO.
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
-
-# Repair hold on the paths that the setup repair sped up.
-# In run backend-16 the last pass ended at -12.0 ps hold without this step.
-repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::flow_dir/5_1_congestion_final.rpt
