@@ -272,7 +272,10 @@ register tree, not on a separate macro tree. Once the tree is built, the
 registers on paths from and to the ``clk`` ports are brought within 20 ps of
 the mean clock arrival at SS, by delay buffers in front of early ones and by
 moving late ones, or their clock gates, one level up the tree, since the port
-budgets count from that mean. Before that, the clock tree stage moves a
+budgets count from that mean. The window slot registers, which take the ring
+SRAMs' read data with no logic between, are brought within 20 ps of the mean
+the same way, to keep hold buffers off the read nets, which also carry the
+window's bypass to the lanes. Before that, the clock tree stage moves a
 register whose clock leaf stands more than 25 um away to a nearer leaf of the
 same branch. The timing ECO on the routed database only swaps cells to their
 twins of another threshold voltage, which keep every wire. Matcher registers

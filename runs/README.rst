@@ -448,3 +448,13 @@ the run's own reports at SS unless a column says otherwise.
      - \-
      - \-
      - \-
+   * - backend-17
+     - e559c56 from an empty folder, clock tree and global routing again at 0f1add9
+     - synthesis to global routing with the new dense fetch; the first pass of global routing ended at -179.1 ps after a hold repair that buffered the SRAM read nets; the second, after the slot registers' clock moved up the tree, was stopped unfinished
+     - -179.1 at global routing (first pass)
+     - -7.04
+     - +2.9
+     - reported by the last incremental route, not counted
+     - \-
+     - 111,902 at synthesis
+     - 34,328 at synthesis

@@ -78,3 +78,70 @@ bypass of its second slots::
     ...
     u_dense.g_lane[4].u_lane.dm_s6_difference[34]$_DFF_P_/D   925.3
     slack (VIOLATED)                                          -40.2
+
+Global routing, first pass
+--------------------------
+
+The first pass of global routing ran the sequence of commit ``e559c56``,
+which repairs hold once more after the second setup repair. It ended at
+10:04, after 91 minutes, with setup at -179.1 ps (TNS -7.04 ns) and hold
+at +2.9 ps::
+
+    final |       3 |     232 |      114 |      1 |   159 |    +0.0% |  -25.455 |    -2462.1 |      -42.1 |      5 | u_dense.u_argmin.dm_s7_
+    final |       0 |     356 |            0 |    +0.1% |   5.001 |   0.000 | u_dense.g_lane[5].u_lane.dm_s6_difference[91]$_DFF_P_/SI
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    worst slack max -179.1
+    tns max -7035.4
+    worst slack min 2.9
+
+The second setup repair had left -25.5 ps. The hold repair after it put 356
+buffers in, and the last incremental route then gave the dense ring SRAMs'
+read data 417 ps of wire on its way to the lanes::
+
+    u_dense.ring_dense1.macro/rd_out[154] (fakeram7_64x256)     715.8
+    _114855_/Y (OA211x2_ASAP7_75t_R)                   417.1   1132.8
+    ...
+    u_dense.g_lane[3].u_lane.dm_s6_difference[34]$_DFF_P_/D    1591.3
+    slack (VIOLATED)                                            -179.1
+
+Before that, the first hold repair had faced -94.1 ps at the window slot
+registers, which take the same read data with no logic between. Their
+gated clocks arrived about 230 ps after the SRAMs' (673.8 ps against 442.8
+ps on the worst path), so hold on those nets could only be met by buffers
+on them, and those buffers lengthen the bypass path to the lanes.
+
+Two changes follow in commit ``0f1add9``. The clock tree stage moves the
+slot registers' clock gates up the tree until every slot register is within
+20 ps of the mean arrival, as it does for the port registers, and global
+routing drops the hold repair after its second setup repair and leaves the
+remaining hold misses to the timing ECO, as in run ``backend-16``::
+
+    flow: window slot registers, round 1: 202 late
+    ...
+    flow: window slot registers, round 6: 0 late
+    flow: window slot registers: 1024, 289 clock pins moved up, latest +19.8 ps from the mean at SS
+
+The detailed route had started at 10:04 on the first pass's database and
+was stopped then. The clock tree stage ran again from the cloning-stage
+database and ended at 10:33 with the same figures as before (-45.5 ps,
+TNS -3.70 ns, hold +0.9 ps, 6,549 hold buffers against 6,573), since its
+worst paths lie elsewhere.
+
+Global routing, second pass
+---------------------------
+
+The second pass started at 10:33. After its first route (-329.2 ps setup,
+-87.0 ps hold, against -309.4 and -94.1 in the first pass) and the design
+repair (1,754 buffers in 854 nets), its setup repair faced -232.4 ps on
+1,290 endpoints, against -174.8 ps on 1,236 in the first pass::
+
+    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -232.409 |   -31387.4 |   -54949.9 |   1290 | u_dense.g_lane\[0\].u_lane.dm_s6_
+
+The pass was stopped in that setup repair, about 80 minutes in, so
+``5_1_grt.odb`` is not written for it. It runs again from the saved clock
+tree, and whether moving the slot registers' clock keeps the hold buffers
+off the read nets is not yet known.
+
+Not run in this run: global routing to its end with the fix, the detailed
+route and every later stage, the hand-off views on a final database,
+``signoff run`` and the own checks on a final database.

@@ -27,10 +27,13 @@ layout is no longer the design, for four reasons:
 The flow now stitches every register copy into chains 1 to 15, and `make
 views` writes the three missing views. Run `backend-17`, a `make signoff`
 from an empty build folder at commit `e559c56`, lays out the current design
-(`runs/backend-17.rst`); its detailed route, timing ECO and sign-off are the next work. The open items are in
-`signoff/pending` and under What is open below. No single invocation of
-`make signoff` from an empty folder has reached the end on this build
-machine, which needs about eight hours for it.
+(`runs/backend-17.rst`). Its first pass of global routing ended at -179.1
+ps setup, and the pass after the clock tree fix of commit `0f1add9` was
+stopped before it finished. Global routing from the saved clock tree, the
+detailed route, the timing ECO and the sign-off are the next work. The open
+items are in `signoff/pending` and under What is open below. No single
+invocation of `make signoff` from an empty folder has reached the end on
+this build machine, which needs about eight hours for it.
 
 ![Routed layout, run backend-13](runs/img/routed.png)
 
@@ -85,7 +88,7 @@ Floorplan): core 321.408 x 200.880 um, die 325.728 x 205.200 um, die area
 | Clock insertion and skew at the registers | recorded | `clk` 416.3 to 612.3 ps over 22,991 sinks (mean 508.1 ps, skew 196.1 ps) on the extracted route; `pclk` 117.5 to 128.2 ps | `backend-15` | `1cad3c8` |
 | SLVT share | <= 28% | 11.84% of 126,133 cells; the failing input (a third of the cells SLVT) fails the check | `backend-15` | `1cad3c8` |
 | Setup at SS at global routing | no negative slack | -7.7 ps, TNS -0.01 ns, 3 endpoints, after repair of every failing endpoint (open) | `backend-13` | `8c9e589` |
-| Setup and hold at global routing, current design | no negative slack | -11.6 ps setup (TNS -0.03 ns), -12.0 ps hold (TNS -0.02 ns), overflow reported and not counted (open) | `backend-16` | `a0c65fe` |
+| Setup and hold at global routing, current design | no negative slack | -179.1 ps setup (TNS -7.04 ns), +2.9 ps hold, overflow reported and not counted, in the first pass; the second pass, with the slot registers' clock moved (commit `0f1add9`), was stopped before it finished (open) | `backend-17` | `e559c56` |
 | Hold after repair | no negative slack | +5.0 ps at global routing, both corners, 994 hold buffers | `backend-13` | `8c9e589` |
 | Global-route overflow | none | none | `backend-13` | `8c9e589` |
 | Port registers of `clk` | within 47.05 ps of the mean at every corner | PASS, sign-off's clocks group on the routed layout | `backend-13` | `8c9e589` |
@@ -210,12 +213,17 @@ Open:
 - The layout of record (run `backend-15`) is built from the RTL before the
   reload-request fix and the dense fetch change, holds 1,337 register copies
   outside every scan chain and has no pin order, `shift` SDC or chain
-  description. Run `backend-17` lays out the current design and
-  has not reached its detailed route.
-- The dense ring SRAMs' read data runs about 180 um west to the window slot
-  registers. Those nets lost up to 150 ps when the last pass of global
-  routing routed them again after the hold buffers, and a second setup
-  repair now follows that pass (run `backend-16`).
+  description. Run `backend-17` lays out the current design and has not
+  reached its detailed route.
+- The dense ring SRAMs' read data runs far to the window slot registers and
+  the lanes, and global routing leaves its worst setup paths there. Hold
+  buffers on those nets, where the slot registers' gated clock arrived about
+  230 ps after the SRAMs', gave the read data up to 417 ps of wire and took
+  setup at the end of global routing to -179.1 ps in the first pass of run
+  `backend-17`. The clock tree stage now brings the slot registers within 20
+  ps of the mean clock arrival, and global routing no longer repairs hold
+  after its last setup repair (commit `0f1add9`), so the hold misses left
+  there fall to the timing ECO.
 - The dense fetch meets its derived worst case with a thin margin. In the
   middle of the rows of the steep cells of `test=dense_rate` (columns 128
   to 895) each ring bank serves 1.98 window reads, 1.21 corner reads and
