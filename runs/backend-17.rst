@@ -137,8 +137,10 @@ repair (1,754 buffers in 854 nets), its setup repair faced -232.4 ps on
 
     0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -232.409 |   -31387.4 |   -54949.9 |   1290 | u_dense.g_lane\[0\].u_lane.dm_s6_
 
-The pass was stopped in that setup repair, about 80 minutes in, so
-``5_1_grt.odb`` is not written for it. It runs again from the saved clock
+The setup repair printed no row past its first in 54 minutes, where the
+first pass's took 10 minutes in all, and the pass was stopped there at
+12:08, 95 minutes in, so ``5_1_grt.odb`` is not written for it. The first
+pass's database was set aside, so that the stage runs again. It runs again from the saved clock
 tree, and whether moving the slot registers' clock keeps the hold buffers
 off the read nets is not yet known.
 
