@@ -278,6 +278,15 @@ Open:
   report and physical-figures scripts separately; and the back end reads
   its two corners through a procedure of its own beside the single-corner
   one.
+- Weaknesses of the clock tree and global routing changes of commit
+  `0f1add9`, which have not run to the end of global routing: the slot
+  registers' offsets are measured by a procedure of their own that repeats
+  the port registers' one with another filter; with no hold repair after the
+  last setup repair, hold misses on paths that an SRAM launches reach the
+  timing ECO, which can only swap cells and has no launching cell to slow
+  there; and the setup repair of the second pass printed no row past its
+  first in 54 minutes, where the first pass's took 10 minutes in all, for
+  a cause not found.
 - Weaknesses of the recent flow changes: the cloning stage sweeps every
   buffer of the design for ones left without loads by the stitching, which
   found none; the pin order and chain description script traces the chains
